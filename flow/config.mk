@@ -1,0 +1,72 @@
+export PLATFORM = asap7
+export DESIGN_NAME = laxfield_ctx
+export DESIGN_NICKNAME = laxfield_ctx
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/laxfield_ctx.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/laxfield_ctx.sdc
+export ASAP7_USE_VT ?= RVT LVT
+
+# The flow forgets SDC_FILE after synthesis, so the placement checks read
+# the constraints under a name of their own. The platform's own corner is
+# the fast one.
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export CORNER = WC
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+export M7_RESERVED_OFFSET = 0.016
+export M7_RESERVED_PITCH = 0.192
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/reservation.tcl
+
+# MACRO PLACEMENT
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export BANK_CHANNEL = 12.096
+export LANE_BAND = 8.64
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_landings.tcl
+export CLOCK_CORRIDOR = 5.4
+export LANDING_STEP = 5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/lane_band.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_SPLIT = clk_core 14 clk_noc 2
+export SCAN_SKIP_REGISTERS = *.sync_stage*
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_ENABLE_DRIVER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
