@@ -1,0 +1,3 @@
++incdir+tb
+tb/ctx_ref_pkg.sv
+tb/laxfield_ctx_tb.sv
