@@ -162,8 +162,8 @@ Address  Name                  Access  Meaning
 0x03     ``CORRECTED``         RC      restores with a corrected error, 16 bits, saturating
 0x04     ``UNCORRECTABLE``     RC      restores with an uncorrectable error, 16 bits, saturating
 0x05     ``UNKNOWN_SAVES``     RC      saves that matched no open packet, 16 bits, saturating
-0x06     ``SAVE_STALLS``       RC      cycles in which a lane offered a save while the forwarding
-                                       buffer was full, 16 bits, saturating
+0x06     ``SAVE_STALLS``       RC      cycles in which a lane offered a save that waited for the
+                                       forwarding buffer, 16 bits, saturating (zero by design)
 0x07     ``OCCUPANCY``         RO      bits 5:0 live table entries, bits 11:8 forwarding buffer
                                        entries, bits 24:16 parked descriptors
 =======  ====================  ======  ============================================================
@@ -230,9 +230,13 @@ Bank restore and forward to one lane in one   Both are written into the lane's p
 cycle                                         at the port is free
 Save with an unknown lane and tag             Dropped, counted in UNKNOWN_SAVES, answered with an
                                               unknown save completion; no context changes
-Forwarding buffer full                        lane_save_ready is low on every lane until a write-back
-                                              frees an entry, and SAVE_STALLS counts the cycles
-Table full, or parking queue full on a park   The descriptor waits at the ingress FIFO output;
+Forwarding buffer full                        The buffer's head is written back ahead of any bank read
+                                              on its macro, which frees an entry in the same cycle, so
+                                              a save never waits for the buffer and SAVE_STALLS stays
+                                              zero. A bank read that meets that write-back starts one
+                                              cycle later
+Table full, or parking queue full             The next descriptor waits at the ingress FIFO output,
+                                              whether or not it needs the full resource;
                                               noc_desc_ready falls once the FIFO is full
 A lane's credits exhausted                    The flow's entry waits; it starts, oldest first, when the
                                               lane takes a restore

@@ -2,6 +2,7 @@
 module ctx_async_fifo #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 16,
+  parameter bit INPUT_REGISTER = 1'b0,
   parameter bit OUTPUT_REGISTER = 1'b1
 ) (
   // WRITE SIDE
@@ -31,16 +32,20 @@ module ctx_async_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic [POINTER_W-1:0] write_binary;
-  logic [POINTER_W-1:0] write_binary_plus;
+  logic [POINTER_W-1:0] reserve_binary;
+  logic [POINTER_W-1:0] reserve_binary_plus;
+  logic [POINTER_W-1:0] reserve_gray;
+  logic [POINTER_W-1:0] reserve_gray_plus;
+  logic [ADDR_W-1:0]    write_address;
   logic [POINTER_W-1:0] write_gray;
-  logic [POINTER_W-1:0] write_gray_plus;
   logic [POINTER_W-1:0] write_gray_synced;   // in the read domain
   logic [POINTER_W-1:0] read_gray_wrapped;
   logic                 write_accept;
   logic                 write_ready_flop;
   logic                 full_after_accept;
   logic                 full_after_idle;
+  logic                 storage_write;
+  logic [WIDTH-1:0]     storage_data;
 
   logic [POINTER_W-1:0] read_binary;
   logic [POINTER_W-1:0] read_binary_plus;
@@ -50,33 +55,72 @@ module ctx_async_fifo #(
   logic                 read_advance;
   logic                 empty;
 
-  // WRITE POINTER
-  // Both outcomes of the full test are formed from flops, so that a late
-  // write_valid at the port only selects between them.
+  // RESERVE POINTER
+  // The full test counts every accepted word, including one still in the
+  // input register. Both outcomes are formed from flops, so that a late
+  // write_valid at a port only selects between them.
   assign write_ready = write_ready_flop && write_enable;
   assign write_accept = write_valid && write_ready;
-  assign write_binary_plus = write_binary + 1'b1;
-  assign write_gray_plus = write_binary_plus ^ (write_binary_plus >> 1);
+  assign reserve_binary_plus = reserve_binary + 1'b1;
+  assign reserve_gray_plus = reserve_binary_plus ^ (reserve_binary_plus >> 1);
   assign read_gray_wrapped = {~read_gray_synced[POINTER_W-1 -: 2], read_gray_synced[POINTER_W-3:0]};
-  assign full_after_accept = write_gray_plus == read_gray_wrapped;
-  assign full_after_idle = write_gray == read_gray_wrapped;
+  assign full_after_accept = reserve_gray_plus == read_gray_wrapped;
+  assign full_after_idle = reserve_gray == read_gray_wrapped;
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
-      write_binary <= '0;
-      write_gray <= '0;
+      reserve_binary <= '0;
+      reserve_gray <= '0;
     end
     else if (write_accept) begin
-      write_binary <= write_binary_plus;
-      write_gray <= write_gray_plus;
+      reserve_binary <= reserve_binary_plus;
+      reserve_gray <= reserve_gray_plus;
     end
     write_ready_flop <= !(write_accept ? full_after_accept : full_after_idle) && !write_hold;
   end
 
+  // WRITE POINTER
+  if (INPUT_REGISTER) begin : g_input_register
+    logic [POINTER_W-1:0] write_binary;
+    logic [POINTER_W-1:0] write_binary_plus;
+    logic                 input_valid;
+    logic [WIDTH-1:0]     input_data;
+
+    // The data register loads every cycle, so the port's valid drives no
+    // enable. The storage is written a cycle after the accept, so storage_clk
+    // must be write_clk itself here.
+    always_ff @(posedge write_clk) begin
+      input_valid <= write_accept;
+      input_data <= write_data;
+    end
+
+    assign storage_write = input_valid;
+    assign storage_data = input_data;
+    assign write_binary_plus = write_binary + 1'b1;
+    assign write_address = write_binary[ADDR_W-1:0];
+
+    always_ff @(posedge write_clk) begin
+      if (write_clear) begin
+        write_binary <= '0;
+        write_gray <= '0;
+      end
+      else if (storage_write) begin
+        write_binary <= write_binary_plus;
+        write_gray <= write_binary_plus ^ (write_binary_plus >> 1);
+      end
+    end
+  end
+  else begin : g_direct_write
+    assign storage_write = write_accept;
+    assign storage_data = write_data;
+    assign write_address = reserve_binary[ADDR_W-1:0];
+    assign write_gray = reserve_gray;
+  end
+
   // STORAGE
   always_ff @(posedge storage_clk) begin
-    if (write_accept) begin
-      storage[write_binary[ADDR_W-1:0]] <= write_data;
+    if (storage_write) begin
+      storage[write_address] <= storage_data;
     end
   end
 

@@ -1,4 +1,4 @@
-// Queue of packet and unknown save completions between the table and the completion merge.
+// Queue of save completions for the completion merge.
 module ctx_completion_queue
   import ctx_pkg::*;
 (

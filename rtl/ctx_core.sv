@@ -1,4 +1,4 @@
-// Crossbar region of Laxfield-CTX: table, parking queue, forwarding buffer, crossbars, lane ports and clock enables.
+// Crossbar region of Laxfield-CTX around the in-flight flow table.
 module ctx_core
   import ctx_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// In-flight flow table with one-cycle match and update, parking lists, lane credits and start arbitration.
+// In-flight flow table with one-cycle match and update.
 module ctx_flow_table
   import ctx_pkg::*;
 #(
@@ -133,18 +133,18 @@ module ctx_flow_table
   logic [ENTRIES-1:0]    pick;                 // waiting entry chosen to start next cycle
 
   // DESCRIPTOR FIELDS
-  logic [FLOW_W-1:0]     d_flow;
-  logic [LANE_W-1:0]     d_lane;
-  logic [LANES-1:0]      d_lane_hot;
-  logic [2:0]            d_key;
-  logic [P_W-1:0]        d_packet;
-  logic                  d_valid;
+  logic [FLOW_W-1:0]     desc_flow;
+  logic [LANE_W-1:0]     desc_lane;
+  logic [LANES-1:0]      desc_lane_hot;
+  logic [2:0]            desc_key;
+  logic [P_W-1:0]        desc_packet;
+  logic                  desc_taken;
 
   // PER-ENTRY TERMS
-  logic [ENTRIES-1:0]    d_match;
-  logic [ENTRIES-1:0]    s_match;
+  logic [ENTRIES-1:0]    desc_match;
+  logic [ENTRIES-1:0]    save_match;
   logic [ENTRIES-1:0]    parked;
-  logic [ENTRIES-1:0]    rest_more;
+  logic [ENTRIES-1:0]    rest_nonempty;
   logic [LANES-1:0]      owner_lane_hot [ENTRIES];
   logic [LANES-1:0]      head_lane_hot [ENTRIES];
   logic [ENTRIES-1:0]    wait_head;
@@ -154,11 +154,11 @@ module ctx_flow_table
   logic [TICKET_W-1:0]   serve_ticket [ENTRIES];
   logic [ENTRIES-1:0]    wake;
   logic [ENTRIES-1:0]    head_start_ok;
-  logic [ENTRIES-1:0]    d_hit;
-  logic [ENTRIES-1:0]    d_take;
-  logic [ENTRIES-1:0]    d_park;
+  logic [ENTRIES-1:0]    desc_hit;
+  logic [ENTRIES-1:0]    desc_take;
+  logic [ENTRIES-1:0]    desc_park;
   logic [ENTRIES-1:0]    released;
-  logic [ENTRIES-1:0]    alloc;
+  logic [ENTRIES-1:0]    allocate;
   logic [ENTRIES-1:0]    free_entries;
 
   // PER-LANE TERMS
@@ -179,26 +179,26 @@ module ctx_flow_table
   logic                  wake_join;
   logic [LANES-1:0]      wake_lane_hot;
   logic [P_W-1:0]        wake_head;
-  logic                  wake_rest_more;
+  logic                  wake_rest_nonempty;
   logic [7:0]            wake_rest_head;
   logic [7:0]            wake_rest_tail;
   logic [TICKET_W-1:0]   wake_ticket;
-  logic                  d_miss;
-  logic                  d_take_any;
-  logic                  d_park_any;
-  logic                  d_lane_ok;
-  logic                  d_read_start;
-  logic                  d_forward_start;
-  logic                  d_join;
-  logic [3:0]            d_take_index;
-  logic [TICKET_W-1:0]   d_ticket;
+  logic                  desc_miss;
+  logic                  desc_take_any;
+  logic                  desc_park_any;
+  logic                  desc_lane_ok;
+  logic                  desc_read_start;
+  logic                  desc_forward_start;
+  logic                  desc_join;
+  logic [3:0]            desc_take_index;
+  logic [TICKET_W-1:0]   desc_ticket;
   logic                  park_waking;
   logic                  park_parked;
-  logic                  park_rest_more;
+  logic                  park_rest_nonempty;
   logic [7:0]            park_rest_tail;
   logic                  park_append;
   logic                  park_new_list;
-  logic [ENTRY_W-1:0]    alloc_index;
+  logic [ENTRY_W-1:0]    allocate_index;
   logic [ENTRY_W-1:0]    wake_index;
   logic                  save_hit;
   logic [1:0]            save_status;
@@ -213,14 +213,14 @@ module ctx_flow_table
   logic [3:0]            pick_buffer_index;
 
   // DESCRIPTOR DECODE
-  assign d_flow = desc_data[D_FLOW_HI:D_FLOW_LO];
-  assign d_lane = desc_data[D_LANE_HI:D_LANE_LO];
-  assign d_key = d_flow[2:0];
-  assign d_packet = {desc_data[D_LANE_HI:D_LANE_LO], desc_data[D_TAG_HI:D_TAG_LO], desc_data[D_LEN_HI:D_LEN_LO], desc_data[D_FIRST], desc_data[D_COOKIE_HI:D_COOKIE_LO]};
+  assign desc_flow = desc_data[D_FLOW_HI:D_FLOW_LO];
+  assign desc_lane = desc_data[D_LANE_HI:D_LANE_LO];
+  assign desc_key = desc_flow[2:0];
+  assign desc_packet = {desc_data[D_LANE_HI:D_LANE_LO], desc_data[D_TAG_HI:D_TAG_LO], desc_data[D_LEN_HI:D_LEN_LO], desc_data[D_FIRST], desc_data[D_COOKIE_HI:D_COOKIE_LO]};
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      d_lane_hot[lane] = d_lane == LANE_W'(lane);
+      desc_lane_hot[lane] = desc_lane == LANE_W'(lane);
     end
   end
 
@@ -228,17 +228,17 @@ module ctx_flow_table
   // exist, whatever its match will be, so ready never waits on the match.
   assign free_entries = ~live;
   assign desc_ready = enable_xbar && !init_busy && !rst && |free_entries && spare_valid;
-  assign d_valid = desc_valid && desc_ready;
+  assign desc_taken = desc_valid && desc_ready;
 
   // MATCH
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      d_match[e] = live[e] && flow[e] == d_flow;
-      s_match[e] = save_valid && live[e] && state[e] == S_LANE
+      desc_match[e] = live[e] && flow[e] == desc_flow;
+      save_match[e] = save_valid && live[e] && state[e] == S_LANE
         && owner[e][P_LANE_LO +: LANE_W] == save_lane
         && owner[e][P_TAG_LO +: TAG_W] == save_tag;
       parked[e] = head_valid[e] || refill_pending[e];
-      rest_more[e] = rest_head[e] != rest_tail[e];
+      rest_nonempty[e] = rest_head[e] != rest_tail[e];
       serve_ticket[e] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         owner_lane_hot[e][lane] = owner[e][P_LANE_LO +: LANE_W] == LANE_W'(lane);
@@ -310,23 +310,23 @@ module ctx_flow_table
   // Reads go first on a macro unless the buffer is full. The check uses every
   // read that could start this cycle, so it stays off the match path.
   assign writeback_issue = buffer_head_valid
-    && (buffer_full || !((d_valid && d_key == buffer_head_key) || read_key_conflict));
+    && (buffer_full || !((desc_taken && desc_key == buffer_head_key) || read_key_conflict));
 
   // WAKE
   // A save whose entry has a cached head hands the flow to that packet.
   always_comb begin
     wake_lane_hot = '0;
     wake_head = '0;
-    wake_rest_more = 1'b0;
+    wake_rest_nonempty = 1'b0;
     wake_rest_head = '0;
     wake_rest_tail = '0;
     wake_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      wake[e] = s_match[e] && head_valid[e];
+      wake[e] = save_match[e] && head_valid[e];
       head_start_ok[e] = |(head_lane_hot[e] & credit_ok & ~has_wait);
       wake_lane_hot |= {LANES{wake[e]}} & head_lane_hot[e];
       wake_head |= {P_W{wake[e]}} & head[e];
-      wake_rest_more |= wake[e] && rest_more[e];
+      wake_rest_nonempty |= wake[e] && rest_nonempty[e];
       wake_rest_head |= {8{wake[e]}} & rest_head[e];
       wake_rest_tail |= {8{wake[e]}} & rest_tail[e];
       wake_index |= {ENTRY_W{wake[e]}} & ENTRY_W'(e);
@@ -341,47 +341,47 @@ module ctx_flow_table
   // A hit on a buffered flow, or on the entry that the same cycle's save
   // leaves without a parked successor, takes the flow over. Any other hit parks.
   always_comb begin
-    d_take_index = buffer_tail;
+    desc_take_index = buffer_tail;
     for (int e = 0; e < ENTRIES; e++) begin
-      d_hit[e] = d_valid && d_match[e];
-      d_take[e] = d_hit[e] && (state[e] == S_BUFFER || (s_match[e] && !parked[e]));
-      d_park[e] = d_hit[e] && !d_take[e];
-      if (d_take[e] && state[e] == S_BUFFER) begin
-        d_take_index = buffer_index[e];
+      desc_hit[e] = desc_taken && desc_match[e];
+      desc_take[e] = desc_hit[e] && (state[e] == S_BUFFER || (save_match[e] && !parked[e]));
+      desc_park[e] = desc_hit[e] && !desc_take[e];
+      if (desc_take[e] && state[e] == S_BUFFER) begin
+        desc_take_index = buffer_index[e];
       end
     end
   end
 
-  assign d_miss = d_valid && !(|d_match);
-  assign d_take_any = |d_take;
-  assign d_park_any = |d_park;
-  assign d_lane_ok = |(d_lane_hot & credit_ok & ~has_wait & ~wake_lane_hot);
-  assign d_read_start = d_miss && d_lane_ok && !read_any && !(writeback_priority && d_key == buffer_head_key);
-  assign d_forward_start = d_take_any && d_lane_ok && !forward_any && !wake_start;
-  assign d_join = (d_miss && !d_read_start) || (d_take_any && !d_forward_start);
+  assign desc_miss = desc_taken && !(|desc_match);
+  assign desc_take_any = |desc_take;
+  assign desc_park_any = |desc_park;
+  assign desc_lane_ok = |(desc_lane_hot & credit_ok & ~has_wait & ~wake_lane_hot);
+  assign desc_read_start = desc_miss && desc_lane_ok && !read_any && !(writeback_priority && desc_key == buffer_head_key);
+  assign desc_forward_start = desc_take_any && desc_lane_ok && !forward_any && !wake_start;
+  assign desc_join = (desc_miss && !desc_read_start) || (desc_take_any && !desc_forward_start);
 
   // WAIT TICKETS
   // A new waiting entry takes its lane's next ticket. A woken head is older
   // than the descriptor of the same cycle, so it takes the lower one.
   always_comb begin
     wake_ticket = '0;
-    d_ticket = '0;
+    desc_ticket = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       wake_ticket |= {TICKET_W{wake_lane_hot[lane]}} & lane_issue[lane];
-      d_ticket |= {TICKET_W{d_lane_hot[lane]}} & lane_issue[lane];
+      desc_ticket |= {TICKET_W{desc_lane_hot[lane]}} & lane_issue[lane];
     end
-    if (wake_join && |(wake_lane_hot & d_lane_hot)) begin
-      d_ticket = d_ticket + TICKET_W'(1);
+    if (wake_join && |(wake_lane_hot & desc_lane_hot)) begin
+      desc_ticket = desc_ticket + TICKET_W'(1);
     end
   end
 
   // ALLOCATION
-  assign alloc = free_entries & ~(free_entries - ENTRIES'(1));
+  assign allocate = free_entries & ~(free_entries - ENTRIES'(1));
 
   always_comb begin
-    alloc_index = '0;
+    allocate_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      alloc_index |= {ENTRY_W{alloc[e]}} & ENTRY_W'(e);
+      allocate_index |= {ENTRY_W{allocate[e]}} & ENTRY_W'(e);
     end
   end
 
@@ -391,32 +391,32 @@ module ctx_flow_table
   always_comb begin
     park_waking = 1'b0;
     park_parked = 1'b0;
-    park_rest_more = 1'b0;
+    park_rest_nonempty = 1'b0;
     park_rest_tail = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      park_waking |= d_park[e] && wake[e];
-      park_parked |= d_park[e] && parked[e];
-      park_rest_more |= d_park[e] && rest_more[e];
-      park_rest_tail |= {8{d_park[e]}} & rest_tail[e];
+      park_waking |= desc_park[e] && wake[e];
+      park_parked |= desc_park[e] && parked[e];
+      park_rest_nonempty |= desc_park[e] && rest_nonempty[e];
+      park_rest_tail |= {8{desc_park[e]}} & rest_tail[e];
     end
   end
 
-  assign park_append = d_park_any && (park_waking ? park_rest_more : park_parked);
-  assign park_new_list = d_park_any && !park_waking && !park_parked;
+  assign park_append = desc_park_any && (park_waking ? park_rest_nonempty : park_parked);
+  assign park_new_list = desc_park_any && !park_waking && !park_parked;
   assign spare_take = park_append || park_new_list;
 
   assign park_write_valid = park_append;
   assign park_write_slot = park_rest_tail;
-  assign park_write_word = {14'd0, spare_slot, d_packet};
+  assign park_write_word = {14'd0, spare_slot, desc_packet};
 
-  assign refill_read_valid = wake_any && wake_rest_more;
+  assign refill_read_valid = wake_any && wake_rest_nonempty;
   assign refill_read_slot = wake_rest_head;
   assign refill_read_entry = wake_index;
 
   // The woken head's slot is freed at once, or the list's spare slot when the
   // list empties and no descriptor of the same cycle reuses it.
-  assign slot_free_valid = wake_any && (wake_rest_more || !park_waking);
-  assign slot_free = wake_rest_more ? wake_rest_head : wake_rest_tail;
+  assign slot_free_valid = wake_any && (wake_rest_nonempty || !park_waking);
+  assign slot_free = wake_rest_nonempty ? wake_rest_head : wake_rest_tail;
 
   // SAVE RESULT
   always_comb begin
@@ -424,13 +424,13 @@ module ctx_flow_table
     save_owner = '0;
     buffer_write_flow = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      save_status |= {2{s_match[e]}} & status[e];
-      save_owner |= {P_W{s_match[e]}} & owner[e];
-      buffer_write_flow |= {FLOW_W{s_match[e]}} & flow[e];
+      save_status |= {2{save_match[e]}} & status[e];
+      save_owner |= {P_W{save_match[e]}} & owner[e];
+      buffer_write_flow |= {FLOW_W{save_match[e]}} & flow[e];
     end
   end
 
-  assign save_hit = |s_match;
+  assign save_hit = |save_match;
   assign buffer_write = save_hit;
 
   assign cpl_write = save_valid;
@@ -452,7 +452,7 @@ module ctx_flow_table
     else begin
       for (int e = 0; e < ENTRIES; e++) begin
         // ownership
-        if (d_miss && alloc[e]) begin
+        if (desc_miss && allocate[e]) begin
           live[e] <= 1'b1;
         end
         else if (released[e]) begin
@@ -460,7 +460,7 @@ module ctx_flow_table
         end
 
         // parking list
-        if (d_miss && alloc[e]) begin
+        if (desc_miss && allocate[e]) begin
           head_valid[e] <= 1'b0;
           refill_pending[e] <= 1'b0;
         end
@@ -469,10 +469,10 @@ module ctx_flow_table
           refill_pending[e] <= 1'b0;
         end
         else if (wake[e]) begin
-          head_valid[e] <= d_park[e] && !rest_more[e];
-          refill_pending[e] <= rest_more[e];
+          head_valid[e] <= desc_park[e] && !rest_nonempty[e];
+          refill_pending[e] <= rest_nonempty[e];
         end
-        else if (d_park[e] && !parked[e]) begin
+        else if (desc_park[e] && !parked[e]) begin
           head_valid[e] <= 1'b1;
         end
       end
@@ -481,26 +481,26 @@ module ctx_flow_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      released[e] = live[e] && state[e] == S_BUFFER && writeback_issue && buffer_index[e] == buffer_head && !d_take[e];
+      released[e] = live[e] && state[e] == S_BUFFER && writeback_issue && buffer_index[e] == buffer_head && !desc_take[e];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // owner and state
-      if (d_miss && alloc[e]) begin
-        flow[e] <= d_flow;
-        owner[e] <= d_packet;
+      if (desc_miss && allocate[e]) begin
+        flow[e] <= desc_flow;
+        owner[e] <= desc_packet;
         status[e] <= '0;
         from_buffer[e] <= 1'b0;
-        state[e] <= d_read_start ? S_LANE : S_WAIT;
-        ticket[e] <= d_ticket;
+        state[e] <= desc_read_start ? S_LANE : S_WAIT;
+        ticket[e] <= desc_ticket;
       end
-      else if (d_take[e]) begin
-        owner[e] <= d_packet;
+      else if (desc_take[e]) begin
+        owner[e] <= desc_packet;
         status[e] <= '0;
-        state[e] <= d_forward_start ? S_LANE : S_WAIT;
-        ticket[e] <= d_ticket;
+        state[e] <= desc_forward_start ? S_LANE : S_WAIT;
+        ticket[e] <= desc_ticket;
         if (state[e] == S_BUFFER) begin
           from_buffer[e] <= !(writeback_issue && buffer_index[e] == buffer_head);
         end
@@ -517,7 +517,7 @@ module ctx_flow_table
         from_buffer[e] <= 1'b1;
         buffer_index[e] <= buffer_tail;
       end
-      else if (s_match[e]) begin
+      else if (save_match[e]) begin
         state[e] <= S_BUFFER;
         buffer_index[e] <= buffer_tail;
       end
@@ -525,7 +525,7 @@ module ctx_flow_table
         state[e] <= S_LANE;
       end
       else begin
-        // A waiting entry whose buffered context is written back now reads the bank
+        // A waiting entry whose buffered version is written back reads the bank instead.
         if (state[e] == S_WAIT && from_buffer[e] && writeback_issue && buffer_index[e] == buffer_head) begin
           from_buffer[e] <= 1'b0;
         end
@@ -543,13 +543,13 @@ module ctx_flow_table
         head[e] <= refill_word[P_W-1:0];
         rest_head[e] <= refill_word[P_NEXT_LO +: 8];
       end
-      else if (d_park[e] && (wake[e] ? !rest_more[e] : !parked[e])) begin
-        head[e] <= d_packet;
+      else if (desc_park[e] && (wake[e] ? !rest_nonempty[e] : !parked[e])) begin
+        head[e] <= desc_packet;
       end
-      if (d_park[e] && !wake[e] && !parked[e]) begin
+      if (desc_park[e] && !wake[e] && !parked[e]) begin
         rest_head[e] <= spare_slot;
       end
-      if (d_park[e] && !(wake[e] && !rest_more[e])) begin
+      if (desc_park[e] && !(wake[e] && !rest_nonempty[e])) begin
         rest_tail[e] <= spare_slot;
       end
     end
@@ -569,11 +569,11 @@ module ctx_flow_table
     else begin
       for (int lane = 0; lane < LANES; lane++) begin
         credit[lane] <= credit[lane]
-          - CREDIT_W'(waiting_start[lane] || (wake_start && wake_lane_hot[lane]) || ((d_read_start || d_forward_start) && d_lane_hot[lane]))
+          - CREDIT_W'(waiting_start[lane] || (wake_start && wake_lane_hot[lane]) || ((desc_read_start || desc_forward_start) && desc_lane_hot[lane]))
           + CREDIT_W'(lane_taken[lane]);
         lane_issue[lane] <= lane_issue[lane]
           + TICKET_W'(wake_join && wake_lane_hot[lane])
-          + TICKET_W'(d_join && d_lane_hot[lane]);
+          + TICKET_W'(desc_join && desc_lane_hot[lane]);
         lane_serve[lane] <= lane_serve[lane] + TICKET_W'(waiting_start[lane]);
       end
       pick <= next_pick;
@@ -587,7 +587,7 @@ module ctx_flow_table
   // inject_used is a registered pulse. The register decoder clears the mode
   // at the edge after the read, so the mode is masked for that one cycle to
   // keep a second read from using it.
-  assign read_start = read_any || d_read_start;
+  assign read_start = read_any || desc_read_start;
   assign inject_pending = !inject_used && (inject_mode == 2'd1 || inject_mode == 2'd2);
 
   always_ff @(posedge clk) begin
@@ -597,20 +597,20 @@ module ctx_flow_table
     end
     else begin
       for (int b = 0; b < BANKS; b++) begin
-        rd_valid[b] <= read_start && (read_any ? pick_flow[1:0] : d_flow[1:0]) == 2'(b);
+        rd_valid[b] <= read_start && (read_any ? pick_flow[1:0] : desc_flow[1:0]) == 2'(b);
       end
       inject_used <= read_start && inject_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_macro <= read_any ? pick_flow[2] : d_flow[2];
-    rd_word <= read_any ? pick_flow[FLOW_W-1:3] : d_flow[FLOW_W-1:3];
-    rd_entry <= read_any ? pick_index : alloc_index;
-    rd_lane <= read_any ? pick_packet[P_LANE_LO +: LANE_W] : d_packet[P_LANE_LO +: LANE_W];
-    rd_tag <= read_any ? pick_packet[P_TAG_LO +: TAG_W] : d_packet[P_TAG_LO +: TAG_W];
-    rd_length <= read_any ? pick_packet[P_LENGTH_LO +: LEN_W] : d_packet[P_LENGTH_LO +: LEN_W];
-    rd_first <= read_any ? pick_packet[P_FIRST] : d_packet[P_FIRST];
+    rd_macro <= read_any ? pick_flow[2] : desc_flow[2];
+    rd_word <= read_any ? pick_flow[FLOW_W-1:3] : desc_flow[FLOW_W-1:3];
+    rd_entry <= read_any ? pick_index : allocate_index;
+    rd_lane <= read_any ? pick_packet[P_LANE_LO +: LANE_W] : desc_packet[P_LANE_LO +: LANE_W];
+    rd_tag <= read_any ? pick_packet[P_TAG_LO +: TAG_W] : desc_packet[P_TAG_LO +: TAG_W];
+    rd_length <= read_any ? pick_packet[P_LENGTH_LO +: LEN_W] : desc_packet[P_LENGTH_LO +: LEN_W];
+    rd_first <= read_any ? pick_packet[P_FIRST] : desc_packet[P_FIRST];
     rd_inject <= inject_pending ? inject_mode : 2'd0;
   end
 
@@ -621,7 +621,7 @@ module ctx_flow_table
       forward_valid <= 1'b0;
     end
     else begin
-      forward_valid <= forward_any || wake_start || d_forward_start;
+      forward_valid <= forward_any || wake_start || desc_forward_start;
     end
   end
 
@@ -641,11 +641,11 @@ module ctx_flow_table
       forward_index <= buffer_tail;
     end
     else begin
-      forward_lane <= d_lane;
-      forward_tag <= d_packet[P_TAG_LO +: TAG_W];
-      forward_length <= d_packet[P_LENGTH_LO +: LEN_W];
-      forward_first <= d_packet[P_FIRST];
-      forward_index <= d_take_index;
+      forward_lane <= desc_lane;
+      forward_tag <= desc_packet[P_TAG_LO +: TAG_W];
+      forward_length <= desc_packet[P_LENGTH_LO +: LEN_W];
+      forward_first <= desc_packet[P_FIRST];
+      forward_index <= desc_take_index;
     end
   end
 
@@ -656,7 +656,7 @@ module ctx_flow_table
       ev_unknown_save <= 1'b0;
     end
     else begin
-      live_count <= live_count + ENTRY_W'(d_miss) - ENTRY_W'(|released);
+      live_count <= live_count + ENTRY_W'(desc_miss) - ENTRY_W'(|released);
       ev_unknown_save <= save_valid && !save_hit;
     end
   end
@@ -678,13 +678,13 @@ module ctx_flow_table
   end
 
   // ASSERTIONS
-  a_one_match : assert property (@(posedge clk) disable iff (rst) (d_match & (d_match - 1'b1)) == '0)
+  a_one_match : assert property (@(posedge clk) disable iff (rst) (desc_match & (desc_match - 1'b1)) == '0)
     else $error("flow held by two table entries");
 
-  a_one_owner : assert property (@(posedge clk) disable iff (rst) (s_match & (s_match - 1'b1)) == '0)
+  a_one_owner : assert property (@(posedge clk) disable iff (rst) (save_match & (save_match - 1'b1)) == '0)
     else $error("lane and tag held by two table entries");
 
-  a_save_during_refill : assert property (@(posedge clk) disable iff (rst) !(|(s_match & refill_pending)))
+  a_save_during_refill : assert property (@(posedge clk) disable iff (rst) !(|(save_match & refill_pending)))
     else $error("save of a flow whose parked head is still being refilled");
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_checks
@@ -711,7 +711,7 @@ module ctx_flow_table
   end
 
   a_credit : assert property (@(posedge clk) disable iff (rst)
-    !((d_read_start || d_forward_start) && !(|(d_lane_hot & credit_ok))))
+    !((desc_read_start || desc_forward_start) && !(|(desc_lane_hot & credit_ok))))
     else $error("start without a credit");
 
 endmodule

@@ -1,4 +1,4 @@
-// Forwarding buffer in save order, with write-back from the head and the forward datapath.
+// Forwarding buffer of saved contexts, drained in save order.
 module ctx_fwd_buffer
   import ctx_pkg::*;
 #(

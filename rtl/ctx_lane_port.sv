@@ -1,4 +1,4 @@
-// Restore port queue of one lane, two entries deep, with the port register at its head.
+// Restore port queue of one lane.
 module ctx_lane_port
   import ctx_pkg::*;
 (

@@ -32,13 +32,16 @@ module ctx_noc_ports
   logic        acknowledge_core;
   logic        core_reset_noc;
 
-  logic        cpl_held;
-  logic        cpl_held_next;
+  logic        head_valid;         // offered on the completion port
+  logic        head_valid_next;
+  logic [63:0] head_data;
+  logic        head_stale;         // held since before the latest core reset
+  logic        spare_valid;
+  logic        spare_valid_next;
+  logic [63:0] spare_data;
   logic        cpl_valid_flop;
-  logic [63:0] cpl_data_flop;
   logic        cpl_taken;
   logic        cpl_load;
-  logic        cpl_stale;          // offered before the latest core reset
   logic        reset_cpl_taken;
   logic        awaiting_reset_cpl;
   logic        awaiting_reset_cpl_next;
@@ -78,48 +81,60 @@ module ctx_noc_ports
   assign noc_flush = core_reset_noc || flush_acknowledge;
   assign noc_clear = flush_acknowledge;
 
-  // COMPLETION OUTPUT REGISTER
+  // COMPLETION OUTPUT STAGE
+  // A head register drives the port and a spare register behind it takes the
+  // next completion, so noc_cpl_ready only selects between registers and the
+  // egress FIFO is read on the stage's own state. Both registers load storage
+  // data only with the synchronized valid, which keeps the crossing
+  // qualified. The spare counts as FIFO content and is dropped by a core
+  // reset, while the head is on offer and is kept.
   assign cpl_taken = cpl_valid_flop && noc_cpl_ready;
-  assign egress_ready = !cpl_held || cpl_taken;
+  assign egress_ready = !spare_valid;
   assign cpl_load = egress_valid && egress_ready;
-  assign cpl_held_next = cpl_load || (cpl_held && !cpl_taken);
+  assign head_valid_next = cpl_taken ? (spare_valid && !noc_flush) || cpl_load : head_valid || cpl_load;
+  assign spare_valid_next = !noc_flush && !cpl_taken && (spare_valid || (head_valid && cpl_load));
 
-  // A completion on offer survives a core reset and a NoC reset alone. Only
-  // both resets together drop it, which also clears it at power-up.
+  // The head survives a core reset and a NoC reset alone. Only both resets
+  // together drop it, which also clears the stage at power-up.
   always_ff @(posedge clk_noc) begin
     if (rst_noc && noc_flush) begin
-      cpl_held <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end
     else begin
-      cpl_held <= cpl_held_next;
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
     end
     if (rst_noc) begin
       cpl_valid_flop <= 1'b0;
     end
     else begin
-      cpl_valid_flop <= cpl_held_next;
+      cpl_valid_flop <= head_valid_next;
     end
-    if (cpl_load) begin
-      cpl_data_flop <= egress_data;
+    if ((cpl_taken && spare_valid) || (cpl_load && (cpl_taken || !head_valid))) begin
+      head_data <= spare_valid ? spare_data : egress_data;
+    end
+    if (cpl_load && head_valid) begin
+      spare_data <= egress_data;
     end
   end
 
   assign noc_cpl_valid = cpl_valid_flop;
-  assign noc_cpl_data = cpl_data_flop;
+  assign noc_cpl_data = head_data;
 
   // RESET COMPLETION TRACKING
-  // A reset completion still on offer from an earlier core reset is marked
-  // stale, so that only the completion of the latest reset reopens the
-  // descriptor stream.
-  assign reset_cpl_taken = cpl_taken && !cpl_stale && cpl_data_flop[C_KIND_HI:C_KIND_LO] == CPL_RESET;
+  // A completion on offer when a core reset arrives is marked stale, so that
+  // only the reset completion of the latest reset reopens the descriptor
+  // stream. No completion is loaded during the flush.
+  assign reset_cpl_taken = cpl_taken && !head_stale && head_data[C_KIND_HI:C_KIND_LO] == CPL_RESET;
   assign awaiting_reset_cpl_next = noc_flush || (awaiting_reset_cpl && !reset_cpl_taken);
 
   always_ff @(posedge clk_noc) begin
     if (noc_flush) begin
-      cpl_stale <= cpl_held && !cpl_taken;
+      head_stale <= head_valid_next;
     end
     else if (cpl_taken) begin
-      cpl_stale <= 1'b0;
+      head_stale <= 1'b0;
     end
     awaiting_reset_cpl <= awaiting_reset_cpl_next;
   end

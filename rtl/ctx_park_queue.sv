@@ -1,4 +1,4 @@
-// Parking queue storage in two register file macros, with the free slot map and the spare slot.
+// Parking queue storage and free slot map.
 module ctx_park_queue
   import ctx_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Restore crossbar from the four bank pipelines and the forward path to the lane ports.
+// Restore crossbar from the banks and the forward path to the lane ports.
 module ctx_restore_xbar
   import ctx_pkg::*;
 (

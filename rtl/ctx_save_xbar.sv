@@ -1,4 +1,4 @@
-// Save crossbar with the lane save registers, one round-robin grant per cycle and the save-seen flags.
+// Save crossbar from the lane save ports to the table lookup.
 module ctx_save_xbar
   import ctx_pkg::*;
 #(
@@ -91,12 +91,21 @@ module ctx_save_xbar
     if (rst) begin
       lane_save_ready <= '0;
       save_seen <= '0;
-      blocked <= 1'b0;
-      last_grant <= '0;
     end
     else begin
       lane_save_ready <= grant_allowed ? grant : '0;
       save_seen <= lane_save_valid;
+    end
+  end
+
+  // The pointer misses a grant made at the edge that wakes the region, which
+  // only shifts the round robin by one lane.
+  always_ff @(posedge clk_xbar) begin
+    if (rst) begin
+      blocked <= 1'b0;
+      last_grant <= '0;
+    end
+    else begin
       blocked <= !buffer_room;
       if (grant_allowed && |candidate) begin
         last_grant <= grant_index;
@@ -152,6 +161,11 @@ module ctx_save_xbar
   // ASSERTIONS
   a_one_accept : assert property (@(posedge clk_xbar) disable iff (rst) (accepted & (accepted - 1'b1)) == '0)
     else $error("two saves accepted in one cycle");
+
+  // A full buffer always issues its head write-back in the same cycle, so the
+  // entry it frees keeps a grant possible and saves never wait on the buffer.
+  a_no_buffer_stall : assert property (@(posedge clk_xbar) disable iff (rst) buffer_room)
+    else $error("save grant held by a full forwarding buffer");
 
   a_ready_gated : assert property (@(posedge clk_core) disable iff (rst) !(|lane_save_ready && !enable_xbar))
     else $error("lane_save_ready high while the crossbar clock is stopped");

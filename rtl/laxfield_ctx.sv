@@ -179,6 +179,7 @@ module laxfield_ctx
   ctx_async_fifo #(
     .WIDTH           (64),
     .DEPTH           (16),
+    .INPUT_REGISTER  (1'b1),
     .OUTPUT_REGISTER (1'b1)
   ) u_ingress_fifo (
     .write_clk      (clk_noc_root),
@@ -206,6 +207,7 @@ module laxfield_ctx
   ctx_async_fifo #(
     .WIDTH           (64),
     .DEPTH           (16),
+    .INPUT_REGISTER  (1'b0),
     .OUTPUT_REGISTER (1'b0)
   ) u_egress_fifo (
     .write_clk      (clk_core_root),
