@@ -189,6 +189,9 @@ Rules for the cluster
   correct without this rule, but the rule is what keeps a lane that stops
   taking restores from filling the table and stalling the other lanes.
 * The lanes are reset with ``rst_core_n``.
+* At power-up both clocks run while both resets are asserted, and
+  ``rst_noc_n`` stays asserted for at least 8 clk_noc cycles after
+  ``rst_core_n`` is asserted, so that the completion output stage is cleared.
 * ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
 Ordering and latency

@@ -230,11 +230,11 @@ module ctx_bank
   end
 
   // ASSERTIONS
-  a_macro_conflict : assert property (@(posedge clk) disable iff (rst)
+  a_macro_conflict : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(request_valid && write_valid && request_macro == write_macro))
     else $error("bank %0d: read and write on macro %0d in one cycle", BANK, request_macro);
 
-  a_init_quiet : assert property (@(posedge clk) disable iff (rst)
+  a_init_quiet : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(init_busy && (request_valid || write_valid)))
     else $error("bank %0d: request during init", BANK);
 

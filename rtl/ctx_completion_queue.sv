@@ -76,7 +76,7 @@ module ctx_completion_queue
   end
 
   // ASSERTIONS
-  a_overflow : assert property (@(posedge clk) disable iff (rst) !(write && count == 3'(DEPTH) && !pop))
+  a_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && count == 3'(DEPTH) && !pop))
     else $error("completion queue overflow");
 
 endmodule

@@ -431,7 +431,7 @@ module ctx_core
   end
 
   // ASSERTIONS
-  a_read_write_macro : assert property (@(posedge clk_xbar) disable iff (rst)
+  a_read_write_macro : assert property (@(posedge clk_xbar) disable iff (rst !== 1'b0)
     !(|(rd_valid & wr_valid) && table_rd_macro == buffer_wr_macro))
     else $error("read and write on one macro in one cycle");
 

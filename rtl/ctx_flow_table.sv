@@ -678,13 +678,13 @@ module ctx_flow_table
   end
 
   // ASSERTIONS
-  a_one_match : assert property (@(posedge clk) disable iff (rst) (desc_match & (desc_match - 1'b1)) == '0)
+  a_one_match : assert property (@(posedge clk) disable iff (rst !== 1'b0) (desc_match & (desc_match - 1'b1)) == '0)
     else $error("flow held by two table entries");
 
-  a_one_owner : assert property (@(posedge clk) disable iff (rst) (save_match & (save_match - 1'b1)) == '0)
+  a_one_owner : assert property (@(posedge clk) disable iff (rst !== 1'b0) (save_match & (save_match - 1'b1)) == '0)
     else $error("lane and tag held by two table entries");
 
-  a_save_during_refill : assert property (@(posedge clk) disable iff (rst) !(|(save_match & refill_pending)))
+  a_save_during_refill : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(save_match & refill_pending)))
     else $error("save of a flow whose parked head is still being refilled");
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_checks
@@ -702,15 +702,15 @@ module ctx_flow_table
 
     assign lane_span = lane_issue[lane] - lane_serve[lane];
 
-    a_one_wait_head : assert property (@(posedge clk) disable iff (rst) (lane_wait_heads & (lane_wait_heads - 1'b1)) == '0)
+    a_one_wait_head : assert property (@(posedge clk) disable iff (rst !== 1'b0) (lane_wait_heads & (lane_wait_heads - 1'b1)) == '0)
       else $error("lane %0d has two oldest waiting entries", lane);
 
-    a_wait_count : assert property (@(posedge clk) disable iff (rst)
+    a_wait_count : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       lane_waiting == lane_span)
       else $error("lane %0d ticket span does not match its waiting entries", lane);
   end
 
-  a_credit : assert property (@(posedge clk) disable iff (rst)
+  a_credit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((desc_read_start || desc_forward_start) && !(|(desc_lane_hot & credit_ok))))
     else $error("start without a credit");
 

@@ -164,14 +164,14 @@ module ctx_fwd_buffer
   assign busy = head_valid | out_valid | |wr_valid;
 
   // ASSERTIONS
-  a_forward_source : assert property (@(posedge clk) disable iff (rst)
+  a_forward_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !forward_valid || entry_valid[forward_index[INDEX_W-1:0]] || ($past(writeback_issue) && $past(head) == forward_index))
     else $error("forward from buffer entry %0d, which was free before the decision", forward_index);
 
-  a_overflow : assert property (@(posedge clk) disable iff (rst) !(save_write && count == 4'(FWD_DEPTH)))
+  a_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(save_write && count == 4'(FWD_DEPTH)))
     else $error("forwarding buffer overflow");
 
-  a_writeback_empty : assert property (@(posedge clk) disable iff (rst) !(writeback_issue && !head_valid))
+  a_writeback_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(writeback_issue && !head_valid))
     else $error("write-back from an empty buffer");
 
 endmodule

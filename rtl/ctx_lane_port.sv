@@ -74,11 +74,11 @@ module ctx_lane_port
   assign busy = restore_valid | second_valid | taken;
 
   // ASSERTIONS
-  a_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(hold_head && second_valid && (bank_valid || forward_valid)))
     else $error("lane port queue overflow");
 
-  a_double_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_double_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((restore_valid || second_valid) && bank_valid && forward_valid && !(restore_valid && restore_ready && !second_valid)))
     else $error("lane port queue takes two arrivals while occupied");
 

@@ -151,13 +151,13 @@ module ctx_park_queue
   assign busy = write_enable | read_enable | refill_valid | taken_last | freed_last;
 
   // ASSERTIONS
-  a_take_spare : assert property (@(posedge clk) disable iff (rst) !(spare_take && !spare_valid))
+  a_take_spare : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(spare_take && !spare_valid))
     else $error("park without a spare slot");
 
-  a_free_twice : assert property (@(posedge clk) disable iff (rst) !(free_valid && free_map[free_slot]))
+  a_free_twice : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(free_valid && free_map[free_slot]))
     else $error("slot freed twice");
 
-  a_read_write_slot : assert property (@(posedge clk) disable iff (rst) !(read_enable && write_enable && read_address == write_address))
+  a_read_write_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_enable && write_enable && read_address == write_address))
     else $error("refill reads the slot being written");
 
 endmodule

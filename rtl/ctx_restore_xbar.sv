@@ -81,7 +81,7 @@ module ctx_restore_xbar
   assign busy = flight_valid | ev_corrected | ev_uncorrectable;
 
   // ASSERTIONS
-  a_one_bank : assert property (@(posedge clk) disable iff (rst) (rs_valid & (rs_valid - 1'b1)) == '0)
+  a_one_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0) (rs_valid & (rs_valid - 1'b1)) == '0)
     else $error("two bank restores in one cycle");
 
 endmodule

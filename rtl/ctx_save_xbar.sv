@@ -159,15 +159,15 @@ module ctx_save_xbar
   assign busy = |save_seen | |lane_save_ready | |accepted | select_valid | ev_save_stall;
 
   // ASSERTIONS
-  a_one_accept : assert property (@(posedge clk_xbar) disable iff (rst) (accepted & (accepted - 1'b1)) == '0)
+  a_one_accept : assert property (@(posedge clk_xbar) disable iff (rst !== 1'b0) (accepted & (accepted - 1'b1)) == '0)
     else $error("two saves accepted in one cycle");
 
   // A full buffer always issues its head write-back in the same cycle, so the
   // entry it frees keeps a grant possible and saves never wait on the buffer.
-  a_no_buffer_stall : assert property (@(posedge clk_xbar) disable iff (rst) buffer_room)
+  a_no_buffer_stall : assert property (@(posedge clk_xbar) disable iff (rst !== 1'b0) buffer_room)
     else $error("save grant held by a full forwarding buffer");
 
-  a_ready_gated : assert property (@(posedge clk_core) disable iff (rst) !(|lane_save_ready && !enable_xbar))
+  a_ready_gated : assert property (@(posedge clk_core) disable iff (rst !== 1'b0) !(|lane_save_ready && !enable_xbar))
     else $error("lane_save_ready high while the crossbar clock is stopped");
 
 endmodule
