@@ -11,11 +11,13 @@ module ctx_secded_encode
   // COLUMN RULE
   // Data bit i takes the i-th odd-weight byte of weight 3 or more, counted by
   // weight first and by value second. Check bit j has the weight-1 column.
-  function automatic logic [CHECK_W-1:0] column(input int index);
+  // One pass over the odd-weight bytes per check bit keeps the constant
+  // evaluation within the elaborators' step limits.
+  function automatic logic [CTX_W-1:0] row(input int check);
     int seen;
     int ones;
     logic [CHECK_W-1:0] value;
-    logic [CHECK_W-1:0] result;
+    logic [CTX_W-1:0] result;
     seen = 0;
     result = '0;
     for (int weight = 3; weight < CHECK_W; weight += 2) begin
@@ -26,22 +28,12 @@ module ctx_secded_encode
           ones += int'(value[position]);
         end
         if (ones == weight) begin
-          if (seen == index) begin
-            result = value;
+          if (seen < CTX_W) begin
+            result[seen] = value[check];
           end
           seen++;
         end
       end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [CTX_W-1:0] row(input int check);
-    logic [CHECK_W-1:0] bits;
-    logic [CTX_W-1:0] result;
-    for (int index = 0; index < CTX_W; index++) begin
-      bits = column(index);
-      result[index] = bits[check];
     end
     return result;
   endfunction
