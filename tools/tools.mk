@@ -1,0 +1,46 @@
+# SYNTHESIS
+SYNTH_EXE ?= gatesyn
+SYNTH_THREADS ?= 4
+SYN_DIR ?= build/syn
+FWD_DEPTH ?= 4
+RTL_FILES ?= rtl/ctx_pkg.sv $(filter-out rtl/ctx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYN_SDC ?= constraints/laxfield_ctx.sdc
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl -threads $(SYNTH_THREADS) -sdc $(SYN_SDC)
+
+# The flow reads this netlist in place of its own synthesis.
+SYNTH_NETLIST = $(SYN_DIR)/laxfield_ctx.v
+
+# LAYOUT
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+export OPENROAD_EXE
+
+# SIMULATION
+SIM_EXE ?= poppy
+SIM_CMD = $(SIM_EXE) sim
+SIM_VERILATE_CMD = $(SIM_EXE) verilate
+
+# EQUIVALENCE
+EQUIV_EXE ?= eqcheck
+EQUIV_THREADS ?= 4
+EQUIV_CMD = tclsh tools/equiv.tcl -threads $(EQUIV_THREADS) -checker $(EQUIV_EXE) -reference $(SYNTH_EXE)
+FLOW_NETLIST ?= build/flow/results/asap7/laxfield_ctx/base/3_3_place_gp.v
+
+# SYNTHESIS RULES
+$(SYN_DIR)/depth%/laxfield_ctx.v: $(RTL_FILES) $(SYN_SDC) tools/synth.tcl
+	$(SYNTH_CMD) -out $(SYN_DIR)/depth$* -depth $* $(RTL_FILES) > $(SYN_DIR)/depth$*.log 2>&1 || (tail -20 $(SYN_DIR)/depth$*.log; false)
+
+$(SYNTH_NETLIST): $(SYN_DIR)/depth$(FWD_DEPTH)/laxfield_ctx.v
+	cp $< $@
+
+.PHONY: syn syn-sweep equiv-syn equiv-flow
+syn: $(SYNTH_NETLIST)
+
+syn-sweep: $(SYN_DIR)/depth4/laxfield_ctx.v $(SYN_DIR)/depth8/laxfield_ctx.v $(SYN_DIR)/depth12/laxfield_ctx.v
+	@for depth in 4 8 12; do echo "== FWD_DEPTH $$depth"; cat $(SYN_DIR)/depth$$depth/cell_count.txt; done
+
+# EQUIVALENCE RULES
+equiv-syn: $(SYN_DIR)/depth$(FWD_DEPTH)/laxfield_ctx.v
+	$(EQUIV_CMD) -netlist $< -work $(SYN_DIR)/depth$(FWD_DEPTH) -depth $(FWD_DEPTH) -stages $(SYN_DIR)/depth$(FWD_DEPTH)/stages $(RTL_FILES)
+
+equiv-flow:
+	$(EQUIV_CMD) -netlist $(FLOW_NETLIST) -work $(SYN_DIR)/equiv_flow -depth $(FWD_DEPTH) -scan 1 -stages $(SYN_DIR)/depth$(FWD_DEPTH)/stages $(RTL_FILES)
