@@ -15,6 +15,27 @@ sdc = ["constraints/laxfield_ctx_func.sdc"]
 name = "shift"
 sdc = ["constraints/laxfield_ctx_shift.sdc"]
 
+# PORTS
+# The specification gives budgets for the lane and NoC ports in functional
+# mode only. These entries add the drive and load of every port, and the
+# budgets of the scan ports and of shift mode, as the constraints write them.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
