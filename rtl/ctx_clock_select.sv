@@ -6,7 +6,21 @@ module ctx_clock_select (
   output logic clk
 );
 
-  // test_mode is static in both modes, so the select never switches under a running clock
-  assign clk = test_mode ? clk_scan : clk_functional;
+  logic functional_mode;
+
+  // Kit cells rather than a behavioural mux: synthesis would otherwise add a
+  // consensus term that lets both clocks reach the tree under case analysis.
+  INVx1_ASAP7_75t_R u_mode (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (clk_scan),
+    .B1 (functional_mode),
+    .B2 (clk_functional),
+    .Y  (clk)
+  );
 
 endmodule

@@ -2,7 +2,7 @@
 module ctx_core
   import ctx_pkg::*;
 #(
-  parameter int FWD_DEPTH = 8
+  parameter int FWD_DEPTH = 4
 ) (
   input  logic                            clk_core,
   input  logic                            clk_xbar,

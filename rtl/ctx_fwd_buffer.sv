@@ -2,7 +2,7 @@
 module ctx_fwd_buffer
   import ctx_pkg::*;
 #(
-  parameter int FWD_DEPTH = 8
+  parameter int FWD_DEPTH = 4
 ) (
   input  logic                         clk,
   input  logic                         rst,

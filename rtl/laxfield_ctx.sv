@@ -2,7 +2,7 @@
 module laxfield_ctx
   import ctx_pkg::*;
 #(
-  parameter int FWD_DEPTH = 8
+  parameter int FWD_DEPTH = 4
 ) (
   input  logic                 clk_core,
   input  logic                 clk_noc,

@@ -43,6 +43,8 @@ runs=(
 if ! verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      --top-module laxfield_ctx_tb -Mdir "$build" -o laxfield_ctx_tb \
      $design_files models/fakeram_256x128.v models/fakeregfile_128x64.v build/tb/icg_standin.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
      -f tb/bench.f > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "BUILD FAIL"
