@@ -1,0 +1,203 @@
+Laxfield-CTX implementation plan
+================================
+
+Laxfield-CTX keeps the flow contexts of one inspection cluster of eight
+match lanes. A packet descriptor arrives on the NoC stream, the context of
+its flow is read from one of four SRAM banks or taken from the forwarding
+buffer, and it is sent to the lane that the descriptor names. When the lane
+has scanned the packet it saves the context back, the block returns a
+completion to the NoC, and the saved context is written back to its bank or
+handed straight to the next packet of the same flow.
+
+The block is one flat level, ``laxfield_ctx``, in ASAP7 at 1.0 GHz, with
+about 50,000 standard cells and ten SRAM macros. This note is the
+specification of the implementation. The port-level behaviour is in the
+interface specification, and each group of units has a note of its own:
+
+* the core (table, parking queue, forwarding buffer, crossbars, lane ports
+  and clock enables),
+* the banks (bank controllers, SEC-DED, counter update, init engine),
+* the NoC side (FIFOs, resets, registers, completions, clock gates),
+* the constraints, the floorplan, the protocol models and the
+  verification plan.
+
+Units
+-----
+
+============================  =====================================  =============
+Unit                          Modules                                Clock
+============================  =====================================  =============
+Ingress and egress FIFOs      ``ctx_async_fifo``, ``ctx_sync``       clk_noc and clk_core
+Register decoder              ``ctx_regs``                           clk_xbar
+Completion merge              ``ctx_completion``                     clk_xbar
+In-flight flow table          ``ctx_flow_table``                     clk_xbar
+Parking queue                 ``ctx_park_queue``, 2 x fakeregfile    clk_xbar
+Forwarding buffer             ``ctx_fwd_buffer``                     clk_xbar
+Save crossbar                 ``ctx_save_xbar``                      clk_xbar
+Restore crossbar, lane ports  ``ctx_restore_xbar``, ``ctx_lane_port``  clk_xbar
+Bank controllers (4)          ``ctx_bank``, 2 x fakeram each         clk_bank[b]
+Counter update (5)            ``ctx_counter_update``                 in banks and forward path
+Init engine                   ``ctx_init``                           clk_core
+Clock enables and gates       ``ctx_clock_enables``, ``ctx_clock_gate``  clk_core
+Test clock selects            ``ctx_clock_select``                   
+Reset synchronizers           ``ctx_reset_sync``                     own domain
+============================  =====================================  =============
+
+The SRAMs, the clock gates, the clock selects and the synchronizers each
+sit behind a wrapper module, so the flow and the constraints find them by
+module name.
+
+Sizes
+-----
+
+* **Flow slots.** 2,048 slots in four banks of two fakeram_256x128 macros.
+  Flow bits 1:0 select the bank, bit 2 the macro and bits 10:3 the word, so
+  consecutive flow numbers spread over all eight macros.
+* **Context word.** 120 bits of context and 8 check bits fill the 128-bit
+  macro word exactly. Seven Hamming bits cover 120 data bits
+  (2^7 = 128 >= 120 + 7 + 1) and the eighth bit gives double-error
+  detection.
+* **Lane credits.** Each lane's restore port queue has two entries, so each
+  lane has two credits. One entry is the port register, the second lets a
+  bank restore and a forward for the same lane be written in the same cycle,
+  and covers the lane's restore hand-off while the next restore is in
+  flight.
+* **Table.** A lane can hold four open packets, each owning one flow, and
+  every forwarding buffer entry can hold the newest version of one more
+  flow. The table therefore has 8 x 4 + FWD_DEPTH entries, 40 at the
+  planned depth, and an entry index of 6 bits.
+* **Parking queue.** 256 descriptors in two fakeregfile_128x64 macros. A
+  parked descriptor keeps lane (3 bits), tag (8), length (14), first (1)
+  and cookie (16), 42 bits, plus an 8-bit next pointer, in one 64-bit word.
+  The flow is implied by the list.
+* **FIFOs.** 16 entries of 64 bits. A descriptor crosses in about four
+  clk_core cycles and the read pointer returns in about three clk_noc
+  cycles, so 16 entries cover the round trip at the full rate with margin.
+
+Throughput
+----------
+
+The descriptor stream delivers at most one word per clk_noc cycle, 0.8 per
+clk_core cycle, so the block must sustain one restore and one save every
+1.25 core cycles. Each descriptor costs one table cycle. Restores from the
+banks spread over eight macros at about 0.1 reads per macro per cycle, and
+write-backs add the same again, so each single-port macro is busy about one
+cycle in five. The forwarding buffer drains one entry per cycle from its
+head, and a write-back waits only when a read has been started on the same
+macro in that cycle, which happens about one cycle in ten.
+
+Pipeline budgets
+----------------
+
+Cycles are clk_core edges. Edge 0 is the descriptor in the ingress FIFO's
+output register, or the save in the lane's save register.
+
+=====  ========================================  =====  =====================================
+Edge   Restore from a bank                       Edge   Forward after a save
+=====  ========================================  =====  =====================================
+0      descriptor in FIFO output register        0      save accepted at the lane port
+1      table match and update                    1      save crossbar select
+2      request registered in the bank            2      table lookup, buffer write, decision
+3      SRAM address and enable sampled           3      counter update
+4      read data registered                      4      restore crossbar flight
+5      SEC-DED corrected                         5      lane port register, valid at the port
+6      counter updated                           6      spare
+7      lane port register, valid at the port
+8      spare
+=====  ========================================  =====  =====================================
+
+The requirements bound these at 8 and 6 cycles. One spare cycle stays in
+each for timing fixes. The SRAM read (about 240 ps at SS with the 10%
+derate) and its flight fit one cycle only because correction is the next
+stage.
+
+Clocks and regions
+------------------
+
+clk_core enters at the middle of the south edge, passes the test clock
+select (clk_scan when test_mode is 1) and a root buffer, and runs north on
+M5 in a corridor between banks 1 and 2 that is kept free of power straps.
+M6 carries only east-west jogs and no clock wire uses M7. The trunk ends at
+a tap just north of the banks, where the five regional gates are placed
+together:
+
+* four bank regions, each a bank controller and its two macros,
+* the crossbar region: table, parking queue, forwarding buffer, both
+  crossbars, lane ports, register decoder, completion merge and the egress
+  FIFO storage.
+
+An enable flop beside each gate drives its enable. A flop value at edge n
+lets the gate pass edge n+1, so a region's enable must be set two edges
+before the first register it clocks. Bank enables are therefore set from the
+descriptor in the ingress FIFO output register (edge 0 for a request that
+reaches the bank at edge 2), and the crossbar enable from the FIFO's
+not-empty flag, which is known one edge before the output register loads.
+The enable terms are listed with the core.
+
+The enable flops, the reset synchronizers, the FIFO pointer logic and the
+ingress output register, the save-seen flags, the lane_save_ready flops and
+the init engine are ungated, about 250 flops against the 15% limit. They are
+ordinary sinks of the tree, balanced with the gated flops, so the hop from
+an enable flop to its gate loses the regional tree latency (about 170 ps)
+and keeps about 725 ps. No enable is a combinational function of a port.
+
+clk_noc and clk_scan also enter at the south centre. clk_noc feeds the
+ingress and egress logic at the west. In shift mode clk_scan reaches both
+domains through the test clock selects and every gate's test enable follows
+scan_en.
+
+Resets
+------
+
+Each reset passes a two-flop synchronizer in its own domain, with both
+assertion and release synchronous, and every register uses a synchronous
+reset. ASAP7 scan flops have no asynchronous reset, and an asynchronous
+assertion could reach a FIFO pointer or a handshake output inside its
+setup window. Every regional gate is open while the core reset is asserted,
+because the enable flops reset to 1. The sequencing of each reset is given
+in the interface specification.
+
+Port budgets
+------------
+
+The limits give the delay outside the block, counted from the mean clock
+arrival at the port registers:
+
+==========  =========  =========  ===========  ==============================
+Port group  Period     Outside    Uncertainty  Left for the block
+==========  =========  =========  ===========  ==============================
+lane in     1,000 ps   380 ps     30 ps        590 ps to the port register
+lane out    1,000 ps   400 ps     30 ps        570 ps from the clock
+noc in      1,250 ps   600 ps     25 ps        625 ps
+noc out     1,250 ps   650 ps     25 ps        575 ps
+==========  =========  =========  ===========  ==============================
+
+Every port is registered next to its pin, so these budgets hold one short
+wire and one flop each.
+
+Floorplan
+---------
+
+The outline is about 1.6:1 with the long edges north and south. The banks
+lie along the south edge, the table, parking macros, forwarding buffer and
+save crossbar in the middle band, and the lane-port band along the north
+edge with lane i's pins above its port logic. NoC pins are on the upper half
+of the west edge, scan pins on its lower half and clock pins at the south
+centre. Every third M7 track is reserved for the cluster top. The floorplan
+note derives the outline and the grid.
+
+Cell budget
+-----------
+
+The planned 50,000 cells are the standard cells of the routed block, fill,
+tap and decap cells aside. At the first synthesis the routed count is
+estimated as the synthesized count plus 4,000 hold buffers at the SRAM
+inputs and 2,000 for the clock tree and setup repair, and FWD_DEPTH (4 to
+12) is set from that estimate. Each buffer entry adds a table entry, about
+680 cells together.
+
+Open points
+-----------
+
+The figures in this note that come from synthesis and layout are recorded
+in the runs table with the run that made them.

@@ -1,0 +1,18 @@
+Runs
+====
+
+Each run that decided something has a record below the table. Slack is
+the worst setup slack at the SS corner with 5% derates, from the stage
+named, and hold is at FF. A dash means the stage does not give the figure.
+
+=====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
+Run    Commit       Stage reached       WNS core / noc    TNS core        Hold       Overflow    DRC       Area (um2)        Decided
+=====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
+R1     8e410b3      synthesis x 3       met by estimate   -               -          -           -         20,920 (depth 4)  FWD_DEPTH 4; no depth near 50,000 cells
+R2     0524183      global placement    -41.6 / +144.8    -107.9          -          0.099       -         -                 floorplan and pins work; save path first
+R3     0524183      early sign-off      -                 -               -          -           -         -                 kit-cell clock select, port entries
+R4     13b8831      global placement    -36.8 / +183.1    -75.9           -          0.099       -         23,101            placed within 5% of each period
+=====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
+
+Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
+``r3_early_signoff.rst``, ``r4_placement.rst``.

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs every continuous-integration step, even after a failure, and prints one summary line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A later step reads what an earlier one built, so a failed build fails
+# the steps after it as well.
+step function make function
+step synthesis make syn
+step placement make place
+step floorplan_cases make floorplan-check-cases
+step equivalence make equiv
+step early make early
+
+grep -h "^SIGNOFF\|^PASS\|^FAIL\|^figures" build/ci/function.log build/ci/early.log 2>/dev/null | sed 's/^/    /'
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
