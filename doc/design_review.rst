@@ -61,7 +61,7 @@ second reading.
      - A NoC reset alone loses nothing. A core reset ends with a reset
        completion that closes every earlier tag. A save that matches no
        open packet is dropped, counted and answered.
-     - testbench runs ``core_reset``, ``noc_reset``, ``unknown_save``
+     - testbench runs ``core_reset``, ``noc_reset`` and ``registers`` (unknown saves)
    * - DR-7
      - An asynchronous core reset reaches the NoC ports inside a NoC
        handshake.

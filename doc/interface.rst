@@ -113,12 +113,12 @@ Lane ports
 Each lane has a restore port and a save port, both 128 bits wide. Lane i
 uses bits 128i+127 to 128i of the data buses.
 
-======  =============  ==============================================
-Bits    Field          Meaning
-======  =============  ==============================================
-127:120 tag            the packet's tag
-119:0   context        the flow context
-======  =============  ==============================================
+=======  =============  ==============================================
+Bits     Field          Meaning
+=======  =============  ==============================================
+127:120  tag            the packet's tag
+119:0    context        the flow context
+=======  =============  ==============================================
 
 The context holds the automaton state, the partial-match offsets and two
 counters:
@@ -158,7 +158,8 @@ Address  Name                  Access  Meaning
 0x01     ``SCRATCH``           RW      no function, reset to 0
 0x02     ``ECC_INJECT``        RW      bits 1:0: 1 flips data bit 0, 2 flips data bits 0 and 1, of
                                        the next bank read that the table starts after the write;
-                                       0 and 3 do nothing. Cleared to 0 when used
+                                       0 and 3 do nothing. Values 1 and 2 clear to 0 when that
+                                       read starts, and 3 stays. Bits 31:2 read as zero
 0x03     ``CORRECTED``         RC      restores with a corrected error, 16 bits, saturating
 0x04     ``UNCORRECTABLE``     RC      restores with an uncorrectable error, 16 bits, saturating
 0x05     ``UNKNOWN_SAVES``     RC      saves that matched no open packet, 16 bits, saturating
@@ -170,6 +171,12 @@ Address  Name                  Access  Meaning
 
 RC registers read their count and are cleared by any write. All registers
 reset with the core reset.
+
+The clear of ECC_INJECT happens when the bank read starts, which can be
+after a later register read in the stream (the descriptor may wait for a
+lane credit), so such a read returns either the written value or 0. A
+descriptor with the first flag still reads its bank, and the check-bit
+status of that read is reported in its completion.
 
 An uncorrectable restore is delivered as read, with both flipped bits in
 place, and the packet counter update is applied on top. A corrected

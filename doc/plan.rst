@@ -24,24 +24,57 @@ interface specification, and each group of units has a note of its own:
 Units
 -----
 
-============================  =====================================  =============
-Unit                          Modules                                Clock
-============================  =====================================  =============
-Ingress and egress FIFOs      ``ctx_async_fifo``, ``ctx_sync``       clk_noc and clk_core
-Register decoder              ``ctx_regs``                           clk_xbar
-Completion merge              ``ctx_completion``                     clk_xbar
-In-flight flow table          ``ctx_flow_table``                     clk_xbar
-Parking queue                 ``ctx_park_queue``, 2 x fakeregfile    clk_xbar
-Forwarding buffer             ``ctx_fwd_buffer``                     clk_xbar
-Save crossbar                 ``ctx_save_xbar``                      clk_xbar
-Restore crossbar, lane ports  ``ctx_restore_xbar``, ``ctx_lane_port``  clk_xbar
-Bank controllers (4)          ``ctx_bank``, 2 x fakeram each         clk_bank[b]
-Counter update (5)            ``ctx_counter_update``                 in banks and forward path
-Init engine                   ``ctx_init``                           clk_core
-Clock enables and gates       ``ctx_clock_enables``, ``ctx_clock_gate``  clk_core
-Test clock selects            ``ctx_clock_select``                   
-Reset synchronizers           ``ctx_reset_sync``                     own domain
-============================  =====================================  =============
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+   * - Ingress and egress FIFOs
+     - ``ctx_async_fifo``, ``ctx_sync``
+     - clk_noc and clk_core
+   * - Register decoder
+     - ``ctx_regs``
+     - clk_xbar
+   * - Completion merge
+     - ``ctx_completion``, ``ctx_completion_queue``
+     - clk_xbar
+   * - In-flight flow table
+     - ``ctx_flow_table``, ``ctx_round_robin``
+     - clk_xbar
+   * - Parking queue
+     - ``ctx_park_queue``, ``ctx_regfile_128x64`` (2 x fakeregfile_128x64)
+     - clk_xbar
+   * - Forwarding buffer
+     - ``ctx_fwd_buffer``
+     - clk_xbar
+   * - Save crossbar
+     - ``ctx_save_xbar``
+     - clk_xbar, with ungated ready flops and save-seen flags
+   * - Restore crossbar and lane ports
+     - ``ctx_restore_xbar``, ``ctx_lane_port``
+     - clk_xbar
+   * - Bank controllers (4)
+     - ``ctx_bank``, ``ctx_sram_256x128`` (2 x fakeram_256x128 each)
+     - clk_bank[b]
+   * - Counter update (5)
+     - ``ctx_counter_update``
+     - in the banks and on the forward path
+   * - SEC-DED
+     - ``ctx_secded_encode``, ``ctx_secded_decode``
+     - in the banks
+   * - Init engine
+     - ``ctx_init``
+     - clk_core
+   * - Clock enables and gates
+     - ``ctx_clock_enables``, ``ctx_clock_gate``
+     - clk_core
+   * - Test clock selects
+     - ``ctx_clock_select``
+     - 
+   * - Reset synchronizers and NoC sequencing
+     - ``ctx_reset_sync``, ``ctx_noc_ports``
+     - own domain
 
 The SRAMs, the clock gates, the clock selects and the synchronizers each
 sit behind a wrapper module, so the flow and the constraints find them by

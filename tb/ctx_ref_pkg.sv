@@ -185,14 +185,12 @@ package ctx_ref_pkg;
 
   class ctx_counter;
     string name;
-    bit lower_bound_known;
     realtime event_earliest[$];
     realtime event_latest[$];
     ctx_clear clears[$];
 
-    function new(string counter_name, bit lower_known);
+    function new(string counter_name);
       name = counter_name;
-      lower_bound_known = lower_known;
       reset(0.0);
     endfunction
 
@@ -240,7 +238,7 @@ package ctx_ref_pkg;
       foreach (event_latest[i]) begin
         if (event_latest[i] > clear.accepted_at && event_earliest[i] <= completed)
           high++;
-        if (lower_bound_known && event_earliest[i] > clear.processed_by && event_latest[i] <= read_accepted)
+        if (event_earliest[i] > clear.processed_by && event_latest[i] <= read_accepted)
           low++;
       end
       low = saturate(low);
@@ -274,7 +272,6 @@ package ctx_ref_pkg;
     ctx_packet flow_queue [FLOWS][$];
     ctx_packet open_packet [LANES][TAGS];
     int open_count;
-    int saved_open;             // saved, completion not yet taken
     int packet_serial;
     realtime last_activity;
 
@@ -298,7 +295,6 @@ package ctx_ref_pkg;
     ctx_counter corrected_count;
     ctx_counter uncorrectable_count;
     ctx_counter unknown_count;
-    ctx_counter stall_count;
     logic [31:0] last_read [256];
     int read_count;
 
@@ -310,7 +306,7 @@ package ctx_ref_pkg;
     int unknown_completions;
     int read_completions;
     int reset_completions;
-    int lost_descriptors;
+    int closed_by_reset;
     real restore_latency_max;
     real forward_latency_max;
     int forwards_timed;
@@ -325,10 +321,9 @@ package ctx_ref_pkg;
       errors = 0;
       error_limit = 20;
       check_latency = 0;
-      corrected_count = new("CORRECTED", 1);
-      uncorrectable_count = new("UNCORRECTABLE", 1);
-      unknown_count = new("UNKNOWN_SAVES", 1);
-      stall_count = new("SAVE_STALLS", 0);
+      corrected_count = new("CORRECTED");
+      uncorrectable_count = new("UNCORRECTABLE");
+      unknown_count = new("UNKNOWN_SAVES");
       descriptors = 0;
       restores = 0;
       saves = 0;
@@ -336,7 +331,7 @@ package ctx_ref_pkg;
       unknown_completions = 0;
       read_completions = 0;
       reset_completions = 0;
-      lost_descriptors = 0;
+      closed_by_reset = 0;
       restore_latency_max = 0.0;
       forward_latency_max = 0.0;
       forwards_timed = 0;
@@ -369,7 +364,6 @@ package ctx_ref_pkg;
       foreach (open_packet[lane, tag])
         open_packet[lane][tag] = null;
       open_count = 0;
-      saved_open = 0;
       unknown_lane.delete();
       unknown_tag.delete();
       reads.delete();
@@ -380,7 +374,6 @@ package ctx_ref_pkg;
       corrected_count.reset(now);
       uncorrectable_count.reset(now);
       unknown_count.reset(now);
-      stall_count.reset(now);
       last_activity = now;
     endfunction
 
@@ -394,6 +387,7 @@ package ctx_ref_pkg;
       foreach (unknown_lane[i])
         old_completions.push_back(unknown_completion(unknown_lane[i], unknown_tag[i]));
       old_reads += reads.size();
+      closed_by_reset += open_count;
       clear_state(now);
       reset_repeated = reset_pending;
       reset_pending = 1;
@@ -411,7 +405,8 @@ package ctx_ref_pkg;
 
       descriptors++;
       if (reset_pending) begin
-        lost_descriptors++;
+        if (word[63:62] == KIND_PACKET)
+          closed_by_reset++;
         return;
       end
       address = word[61:54];
@@ -477,8 +472,6 @@ package ctx_ref_pkg;
           uncorrectable_count.write(now);
         REG_UNKNOWN_SAVES:
           unknown_count.write(now);
-        REG_SAVE_STALLS:
-          stall_count.write(now);
         default: ;
       endcase
     endfunction
@@ -513,13 +506,11 @@ package ctx_ref_pkg;
           read.clear = uncorrectable_count.last_clear();
         REG_UNKNOWN_SAVES:
           read.clear = unknown_count.last_clear();
-        REG_SAVE_STALLS:
-          read.clear = stall_count.last_clear();
         REG_OCCUPANCY:
           read.exact = read.quiet;
         default: ;
       endcase
-      if (address >= REG_CORRECTED && address <= REG_SAVE_STALLS)
+      if (address >= REG_CORRECTED && address <= REG_UNKNOWN_SAVES)
         read.exact = 0;
       reads.push_back(read);
     endfunction
@@ -607,7 +598,6 @@ package ctx_ref_pkg;
         return;
       end
       saves++;
-      saved_open++;
       if (data[55:0] !== packet.restored_context[55:0])
         fail($sformatf("lane %0d tag %0d changed the counters of its save", lane, tag));
       saved[packet.flow] = data[119:0];
@@ -617,12 +607,6 @@ package ctx_ref_pkg;
       void'(flow_queue[packet.flow].pop_front());
       if (flow_queue[packet.flow].size() != 0)
         flow_queue[packet.flow][0].previous_saved_at = now;
-    endfunction
-
-    // A cycle in which a lane offered a save and saw ready low, or in which every ready
-    // was low while a save was inside the block. SAVE_STALLS can count no more than these.
-    function void stall_candidate(realtime now);
-      stall_count.add_event(now - 4 * core_period, now + 8 * core_period);
     endfunction
 
     // COMPLETION STREAM
@@ -663,10 +647,13 @@ package ctx_ref_pkg;
         return;
       end
 
-      // the earlier reset's completion may have been on offer when the later reset came
+      // The earlier reset's completion may have been on offer when the later reset came.
+      // The later one then closes whatever was accepted between the two.
       if (extra_reset_allowed && word === {CPL_RESET, 61'd0}) begin
         extra_reset_allowed = 0;
         reset_completions++;
+        closed_by_reset += open_count;
+        clear_state(now);
         return;
       end
       extra_reset_allowed = 0;
@@ -683,7 +670,6 @@ package ctx_ref_pkg;
                            lane, tag, expected_completion(packet), word));
           open_packet[lane][tag] = null;
           open_count--;
-          saved_open--;
           packet_completions++;
         end
 
@@ -738,14 +724,12 @@ package ctx_ref_pkg;
       corrected_count.read_done(read.accepted_at, now);
       uncorrectable_count.read_done(read.accepted_at, now);
       unknown_count.read_done(read.accepted_at, now);
-      stall_count.read_done(read.accepted_at, now);
 
       counter = null;
       case (read.address)
         REG_CORRECTED: counter = corrected_count;
         REG_UNCORRECTABLE: counter = uncorrectable_count;
         REG_UNKNOWN_SAVES: counter = unknown_count;
-        REG_SAVE_STALLS: counter = stall_count;
         default: ;
       endcase
 

@@ -354,11 +354,52 @@
     release_lane(0, core_cycle + 1);
     wait_idle();
 
+    // the status stays with the injected packet, not with the successors that take its context
+    for (int mode = 1; mode <= 2; mode++)
+      for (int offset = 0; offset <= 8; offset += 4) begin
+        wait_cycles(QUIET_CYCLES + 10);
+        flow = fresh_flow(mode + offset % 4);
+        hold_manual[0] = 1;
+        hold_manual[1] = 1;
+        write_register(REG_ECC_INJECT, 32'(mode));
+        first_word = make_packet(0, flow);
+        send(first_word);
+        wait_restored(first_word);
+        second_word = make_packet(1, flow);
+        send(second_word);
+        wait_sent();
+        wait_cycles(20);
+        hold_manual[0] = 0;
+        release_lane(0, core_cycle + 1);
+        wait_restored(second_word);
+        hold_manual[1] = 0;
+        release_lane(1, core_cycle + 1);
+        wait_cycles(offset);
+        send(make_packet(2, flow));
+        wait_idle();
+      end
+
+    for (int mode = 1; mode <= 2; mode++)
+      for (int offset = 0; offset <= 6; offset += 3) begin
+        wait_cycles(QUIET_CYCLES + 10);
+        flow = fresh_flow(mode + offset % 4);
+        hold_manual[0] = 1;
+        write_register(REG_ECC_INJECT, 32'(mode));
+        first_word = make_packet(0, flow);
+        send(first_word);
+        wait_restored(first_word);
+        hold_manual[0] = 0;
+        release_lane(0, core_cycle + 1);
+        wait_cycles(offset);
+        send(make_packet(1, flow));
+        wait_idle();
+      end
+
     wait_cycles(20);
     read_register(REG_CORRECTED, value);
     read_register(REG_UNCORRECTABLE, value);
-    if (model.injected_restores != 11)
-      model.fail($sformatf("%0d injected restores seen, 11 planned", model.injected_restores));
+    if (model.injected_restores != 23)
+      model.fail($sformatf("%0d injected restores seen, 23 planned", model.injected_restores));
     drain();
   endtask
 
@@ -756,12 +797,7 @@
       end
     end
 
-    test_model_cases();
     drain();
-  endtask
-
-  // cases from the protocol models
-  task automatic test_model_cases();
   endtask
 
   // RANDOM MIX

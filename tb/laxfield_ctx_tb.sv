@@ -236,8 +236,6 @@ module laxfield_ctx_tb;
     logic [127:0] restore_data;
     bit ready;
     bit keep;
-    bit stalled;
-    bit all_low;
     int pick;
     int wait_cycles;
 
@@ -245,7 +243,6 @@ module laxfield_ctx_tb;
     ready_next = '0;
     valid_next = '0;
     data_next = lane_save_data;
-    stalled = 0;
 
     if (core_reset_edges >= 3)
       core_judge = 1;
@@ -333,18 +330,11 @@ module laxfield_ctx_tb;
             end
             if (save_wait_limit_checked != 0 && wait_cycles > 4)
               model.fail($sformatf("save on lane %0d offered to an idle block taken after %0d cycles", lane, wait_cycles));
-          end else begin
-            stalled = 1;
           end
         end
         valid_next[lane] = save_offering[lane];
         data_next[128 * lane +: 128] = save_word[lane];
       end
-
-      // save stall candidates
-      all_low = core_judge && lane_save_ready == 0 && !core_in_reset_window();
-      if (stalled || (all_low && model.saved_open > 0))
-        model.stall_candidate(edge_at);
     end
 
     lane_restore_ready <= ready_next;
@@ -832,6 +822,9 @@ module laxfield_ctx_tb;
     $display("BENCH %s: %0d descriptors, %0d restores, %0d saves, %0d packet completions, %0d unknown saves, %0d register reads, %0d reset completions",
              test_name, model.descriptors, model.restores, model.saves, model.packet_completions,
              model.unknown_completions, model.read_completions, model.reset_completions);
+    $display("BENCH %s: %0d packets closed by core resets, OCCUPANCY read at most %0d table entries, %0d buffer entries, %0d parked",
+             test_name, model.closed_by_reset, model.occupancy_live_max, model.occupancy_buffer_max,
+             model.occupancy_parked_max);
     $display("FIGURE cycles %0d", core_cycle);
     if (model.errors != 0)
       $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
