@@ -27,6 +27,7 @@ FLOW_NETLIST ?= build/flow/results/asap7/laxfield_ctx/base/3_3_place_gp.v
 
 # SYNTHESIS RULES
 $(SYN_DIR)/depth%/laxfield_ctx.v: $(RTL_FILES) $(SYN_SDC) tools/synth.tcl
+	mkdir -p $(SYN_DIR)
 	$(SYNTH_CMD) -out $(SYN_DIR)/depth$* -depth $* $(RTL_FILES) > $(SYN_DIR)/depth$*.log 2>&1 || (tail -20 $(SYN_DIR)/depth$*.log; false)
 
 $(SYNTH_NETLIST): $(SYN_DIR)/depth$(FWD_DEPTH)/laxfield_ctx.v
