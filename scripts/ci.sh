@@ -4,6 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# CI has the machine to itself, so the sign-off runs take more cores; the
+# layout keeps its pinned count so that its results repeat.
+export SIGNOFF_CORES=8
+
 passed=0
 failed=0
 failures=()
