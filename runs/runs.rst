@@ -12,7 +12,8 @@ R1     8e410b3      synthesis x 3       met by estimate   -               -     
 R2     0524183      global placement    -41.6 / +144.8    -107.9          -          0.099       -         -                 floorplan and pins work; save path first
 R3     0524183      early sign-off      -                 -               -          -           -         -                 kit-cell clock select, port entries
 R4     13b8831      global placement    -36.8 / +183.1    -75.9           -          0.099       -         23,101            placed within 5% of each period
+R5     bf54a80      global placement    -0.9 / +180.4     -0.9            -          0.100       -         23,101            CI chain passes from a clean checkout
 =====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
-``r3_early_signoff.rst``, ``r4_placement.rst``.
+``r3_early_signoff.rst``, ``r4_placement.rst``, ``r5_clean_checkout.rst``.
