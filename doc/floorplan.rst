@@ -133,6 +133,12 @@ x = 0.016 + 0.192 k um, and the block keeps the two between at 0.080 and
 * The first netlist's die is 262.548 um wide and has 1,368 reserved tracks.
 * The obstructions stay in the placed DEF. The block's LEF abstract, written
   later, leaves the tracks open for the top.
+* The stock final stage deletes every routing obstruction before it writes
+  the final DEF, so the flow blocks the reserved tracks again and rewrites
+  that DEF. The GDS carries no obstruction.
+* No clock wire may use M7 either, because a clock rule's wider spacing fits
+  on no block track. The clock tree note says how the flow keeps clock nets
+  off M7.
 
 Power grid
 ----------
@@ -254,5 +260,32 @@ The routing estimate was run on the global placement outside the flow, with
 two unbuffered nets of 10,862 and 1,139 pins still in it. Its tightest spot
 is the north end of bank 1's channel, beside the top of the east macro.
 
-Detailed placement, the clock tree, routing, the static drop and every later
-stage are outside this flow and were not run here.
+Routing
+-------
+
+The routing stages follow on the placed design in the same flow (``make
+gds``), and the clock tree note describes the clock stage. Global routing
+keeps the platform's layer adjustment of 0.25 on M2 to M7. On the first
+routed run it left about 110 gcell edges one or two tracks over the
+adjusted capacity, none over the full track count. They lie along the edges
+of bank 1's east macro, where gcells are partly covered, and at the north
+end of the corridor. Lowering the adjustment cut that count but, by the
+router's own estimate, left more of the die too full for detailed routing,
+so we kept it. Detailed routing then ended with no violation.
+
+Detailed routing runs only when global routing left no edge over the full
+track count, clk_core setup is within 30 ps at SS and hold is met at FF,
+as ``5_1_route_gate.txt`` in the flow's reports records.
+
+``make route-check`` reads the final DEF and checks that every reserved
+track is still blocked, that no signal or clock shape touches one, that
+nothing is routed above M7, that no clock net has M7 wire, and that the
+trunk runs on M5. It was seen to fail on a copy of the final DEF with one
+M7 wire added on a reserved track. On the first routed run it fails on the
+clk_scan port net, whose pin the pin placer put on M7.
+
+The final stage's own drop analysis, with the timer's default activity
+(57.4 mW in all) and the supply fed over every M9 strap, reads a worst
+drop of 12.8 mV on VDD and 13.8 mV on VSS, 2.0% and 2.2% of 0.63 V. It uses
+neither the macros' stated power nor the cluster's bumps, so it only shows
+that the grid is connected and far from the limit.

@@ -70,3 +70,41 @@ export SCAN_SKIP_REGISTERS = *.sync_stage*
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_ENABLE_DRIVER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# DETAILED PLACEMENT
+# flow.mk turns on both corners from detailed placement on. Both lists carry
+# the macros' typical views.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# CLOCK TREE
+# The trunk, its gates and the ungated branch are placed by clock_trunk.tcl
+# before the tree builder runs. Clock cells are LVT, so that the slowest
+# region stays under the insertion limit at SS.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_CELL_VT = L
+export CLOCK_ROUTING_LAYERS = M5-M6
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_LARGE_GATE_CELL = ICGx8DC_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export SYNC_FIRST_STAGE = *.sync_stage1*
+export SYNC_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export SYNC_HOLD_STAGES = 2
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# DETAILED ROUTE AND FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

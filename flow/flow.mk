@@ -51,3 +51,53 @@ floorplan-check-cases:
 	  verdict=$$(grep -m1 ^FAIL $$result) || { echo "$$case: the check did not run to a verdict"; exit 1; }; \
 	  echo "$$case: $$verdict"; \
 	done
+
+# LAYOUT FROM DETAILED PLACEMENT TO GDS
+# From detailed placement on, every stage times the slow and fast corners.
+# Each stage rebuilds only when the database before it or its own scripts
+# are newer than its result.
+LAYOUT_LATE = $(LAYOUT_MAKE) CORNERS="slow fast"
+
+.PHONY: detail-place
+detail-place: $(LAYOUT_RESULTS)/3_place.odb
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb flow/detail_place.tcl flow/clock_figures.tcl
+	$(LAYOUT_LATE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: cts
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/clock_trunk.tcl flow/clock_tree.tcl flow/clock_figures.tcl
+	$(LAYOUT_LATE) do-cts
+
+.PHONY: global-route route gds layout-picture route-check
+
+global-route: $(LAYOUT_RESULTS)/5_1_grt.odb
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/route_layers.tcl flow/global_route.tcl flow/clock_figures.tcl
+	$(LAYOUT_LATE) do-5_1_grt
+
+# Detailed routing starts only when global routing left no overflow and
+# timing is close, as 5_1_route_gate.txt records.
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	@grep -q '^ready 1' $(LAYOUT_REPORTS)/5_1_route_gate.txt || \
+	  { cat $(LAYOUT_REPORTS)/5_1_route_gate.txt; echo "global route is not ready for detailed routing"; false; }
+	$(LAYOUT_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+gds: $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb flow/final.tcl flow/reservation.tcl
+	$(LAYOUT_LATE) do-finish do-gds
+
+layout-picture: $(LAYOUT_RESULTS)/6_final.gds
+	LEF_FILES="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	  PICTURE=$(LAYOUT_REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -no_splash -exit -gui flow/routed_picture.tcl
+
+# The routed DEF must keep the M7 reservation blocked and free of block
+# wiring, and the clock trunk on M5.
+route-check:
+	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_VIEWER) -no_splash -exit flow/route_check.tcl \
+	  > $(LAYOUT_REPORTS)/route_check.txt; status=$$?; cat $(LAYOUT_REPORTS)/route_check.txt; exit $$status
