@@ -56,7 +56,8 @@ Lengths, cookies, first flags and the ignored bits are random. Runs can
 mix in register writes and reads, kind 3 words, and directed words that go
 out ahead of generated ones. A tag is closed when its packet completion
 is taken, or by the reset completion. ``noc_cpl_ready`` follows a pattern
-set by the run.
+set by the run. It is high during a NoC reset unless the run holds it low,
+in which case it stays low through the reset.
 
 Reference model
 ---------------
@@ -114,6 +115,11 @@ accepts one more reset completion. That one closes whatever was accepted
 between the two, because the NoC side may reopen the stream on the first
 before it sees the second reset.
 
+When ``rst_noc_n`` is asserted with the core reset and held as the power-up
+rule asks, the completion stage is cleared as well. The model then expects
+the reset completion before any other, with nothing left over from before
+the reset.
+
 Checks
 ------
 
@@ -138,8 +144,18 @@ Stream rules                      a restore or completion offered and not taken 
 Core reset                        lane outputs low from the third edge of the reset until 256
                                   cycles after release, and ``noc_desc_ready`` low within 12
                                   clk_noc cycles and until the reset completion has been taken
+Short core reset                  reset completion within 1,000 cycles of a core reset one or
+                                  two clk_core edges long (``core_reset`` run)
 NoC reset                         ``noc_desc_ready`` and ``noc_cpl_valid`` low from the third
                                   clk_noc edge of the reset until its release
+Waiting starts                    lanes 0 to k always ready (k is 4 or 7): between two restores
+                                  of waiting packets of one lane, at most k such restores of
+                                  other lanes that still have waiting packets (``resources``
+                                  run)
+Write-back                        OCCUPANCY read behind a save, during a burst of descriptors of
+                                  other macros, shows the version written back: no buffer entry
+                                  and two table entries fewer than the table holds
+                                  (``resources`` run)
 Unknown values                    no X on a handshake output or ``scan_out`` once reset has acted,
                                   none on data while its valid is high
 OCCUPANCY                         fields within 44 table entries, 12 buffer entries and 256
@@ -151,6 +167,21 @@ which includes the crossing into clk_core. The 8-cycle bound from the
 ingress FIFO's output is not visible at the ports. The 12-cycle bound on
 ``noc_desc_ready`` after a core reset is the bench's own allowance for the
 two synchronizers.
+
+The last two rules come from the note Laxfield-CTX core, section Per-cycle
+order, which is the part of the specification below the ports. Waiting
+entries start through a round robin over lanes, at most one per cycle, so
+with k+1 lanes a lane starts at most every (k+1)th cycle. A bank restore
+started in cycle n is valid at the port from edge n+7, is taken at the
+next edge and returns its credit in time for cycle n+9. With two credits
+per lane and k of at least 4, every lane still has a credit when its turn
+comes. The lanes keep their restores during the check, because a save
+would bring a write-back that may hold a read back for a cycle. The order
+must then be a strict round robin. A buffered version is written back in
+the first cycle in which no read can start on its macro. The OCCUPANCY
+read enters the stream after the save was accepted and reaches the
+register decoder at least six cycles later, while the write-back is
+registered three edges after the save.
 
 Runs
 ----
@@ -196,15 +227,23 @@ Run              Covers                                                         
                  in the first cycle after release, a tag open before the reset
                  reused first after it and the reset completion held back, then
                  a second reset during init and one while the first reset's
-                 completion is held
+                 completion is held, then ten resets of one or two clk_core
+                 edges on an idle block with every regional gate closed, at each
+                 of the five phases of clk_core against clk_noc
 ``noc_reset``    eight NoC resets in busy traffic at random phases, with a          DR-6, R2-5
                  descriptor held across the reset and a freed tag reused first
-                 after it
+                 after it, then six rounds with a completion held on offer
+                 through a NoC reset alone (offered again) or through both
+                 resets as at power-up (dropped)
 ``resources``    table full (every lane stops, 16 packets per lane allowed),        R2-6
                  parking queue full (300 descriptors behind eight held owners),
                  forwarding buffer driven full by saves and reads of one macro,
-                 and one lane's credits exhausted with six packets restored
-                 oldest first
+                 one lane's credits exhausted with six packets restored oldest
+                 first, every table entry owned in order with two successors
+                 parked on all but two entries and woken onto lanes without
+                 credits, a save during the burst of parks with OCCUPANCY read
+                 behind it, and the waiting packets of lanes 0 to 4 and 0 to 7
+                 started together
 ``collisions``   a bank restore and a forward reaching one lane together (21        R2-1, R2-3
                  offsets), a successor without a credit while its context is
                  written back and the entry reused (13 delays), a descriptor and
@@ -241,35 +280,41 @@ Results
 -------
 
 All twelve runs pass on the current RTL (``FWD_DEPTH`` 4) in Verilator and
-in the four-state simulator. In Verilator they take 1.9 s together (the
-build about 2.5 minutes on three cores), in the four-state simulator
-9.2 s.
+in the four-state simulator. In Verilator they take 2.6 s together (the
+build about 1.5 minutes on three cores), in the four-state simulator
+9.4 s.
 
 ===============  ======  ========  =========  ============================================
 Run              Result  Time (s)  Cycles     Figures and notes
 ===============  ======  ========  =========  ============================================
-``workload``     pass    0.25      13,688     1.25 clk_core cycles per restore and per save
-``latency``      pass    0.04      2,315      restore 11.11 cycles after acceptance at most,
+``workload``     pass    0.37      13,688     1.25 clk_core cycles per restore and per save
+``latency``      pass    0.06      2,315      restore 11.11 cycles after acceptance at most,
                                               forward 5.00 cycles after the save
-``idle_save``    pass    0.06      2,530      a save from idle taken within 3 cycles
-``burst``        pass    0.06      3,366      SAVE_STALLS 0 in all three bursts, longest
+``idle_save``    pass    0.04      2,530      a save from idle taken within 3 cycles
+``burst``        pass    0.09      3,366      SAVE_STALLS 0 in all three bursts, longest
                                               save wait 5 cycles
-``lane_stall``   pass    0.25      14,022     other lanes at 1.42 cycles per restore
+``lane_stall``   pass    0.39      14,022     other lanes at 1.42 cycles per restore
                                               before and 1.25 during the stop
-``ecc``          pass    0.09      6,647      23 injected restores
-``registers``    pass    0.15      5,731      24 unknown saves, 277 register reads
-``core_reset``   pass    0.27      11,245     13 core resets, power-up included, give 12
+``ecc``          pass    0.11      6,647      23 injected restores
+``registers``    pass    0.13      5,731      24 unknown saves, 277 register reads
+``core_reset``   pass    0.30      14,746     23 core resets, power-up included, give 22
                                               reset completions
-``noc_reset``    pass    0.13      7,187
-``resources``    pass    0.08      2,963      table full with 53 packets open, parking
-                                              queue full with 281, buffer at 3 entries
+``noc_reset``    pass    0.41      10,265     power-up and three resets of both domains
+                                              give four reset completions
+``resources``    pass    0.10      4,308      table full with 53 packets open, parking
+                                              queue full with 281, buffer at 3 entries,
+                                              36 table entries, OCCUPANCY 0x00110022
+                                              during the burst of parks
 ``collisions``   pass    0.11      5,716
-``random``       pass    0.19      7,437
+``random``       pass    0.15      7,437
 ===============  ======  ========  =========  ============================================
 
 The workload window runs from 923 ns to 13,424 ns (``FIGURE
 window_start_ns`` and ``window_end_ns``), for the activity used in power
-analysis. Seeds 1 to 12 of every run also pass.
+analysis. Seeds 1 to 12 of every run also pass in Verilator. The runs with
+resets at random phases (``core_reset``, ``noc_reset`` and ``random``)
+take a different number of cycles in the two simulators, probably because
+a reset pin released with no delay after a clock edge races that edge.
 
 We checked that the checks fail by building copies of the RTL with one
 fault each and running all twelve runs on them:
@@ -300,6 +345,65 @@ injected-predecessor cases. One more fault was not caught: dropping the
 ingress FIFO's not-empty term from the crossbar region's enable. No run
 failed, and we found no port behaviour that it changes.
 
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off command's mutation check left eleven survivors in a draw
+made at ``FWD_DEPTH`` 8, before the test clock select was built from kit
+cells. That draw caught 25 of 30 faults over all modules and 14 of 20 in
+control logic. We added the short core resets, the completion held through
+both resets, the fully parked table, the write-back during a burst and the
+round-robin order for them. Each survivor was then run again on that
+draw's mutated netlist in Verilator, with all twelve runs:
+
+=========================================================  =========================================
+Fault                                                      Result
+=========================================================  =========================================
+crossbar gate enable without the core reset term           ``core_reset``: no reset completion after
+                                                           a one-edge reset
+core-side flush ends with the request, while the           ``core_reset``: a stale ingress word is
+acknowledge is still high                                  read after a short reset, seen as a read
+                                                           completion with no read
+completion stage not cleared by both resets                ``noc_reset``: the held completion comes
+                                                           before the reset completion
+start arbiter ignores lane 4 when it is the only lane      ``resources``: 8 restores of other lanes
+after the last pick                                        between two of lane 4 (4 allowed)
+every descriptor, not only one of the head's macro,        ``resources``: OCCUPANCY reads 39 entries
+holds back write-back                                      and 1 buffered, 38 and 0 expected
+table entry 39 always seen as parked                       ``resources``: the parked successors are
+                                                           lost (no progress)
+table entry 39 woken into the wrong state                  ``resources``: no progress
+table entry 19 seen with an empty rest list                ``resources``: no progress
+bank 2 corrector with one bit of the column of data bit     passes every run
+76 inverted
+bank 1 enable with its write-back term inverted            passes every run
+``scan_en`` stuck at 1 at bank 2's gate                    passes every run
+=========================================================  =========================================
+
+The last three cannot be seen at the ports:
+
+* ``ECC_INJECT`` can flip only data bits 0 and 1, so the only syndromes a
+  bank read can show are zero, the column of bit 0 and the sum of the
+  columns of bits 0 and 1. Neither the true column of bit 76 nor the
+  faulty one is among them.
+* The inverted term keeps bank 1's gate open except in the cycle after a
+  write-back request to bank 1. With no other bank 1 term in that cycle,
+  the gate skips one edge and the write reaches the SRAM one cycle later.
+  Every read that could reach bank 1 at the skipped edge has its own
+  enable term and keeps the gate open, so no read comes between.
+* ``scan_en`` at a gate's test pin only keeps the gate open, which changes
+  power and nothing else.
+
+The resource cases fill the table whatever its size. At ``FWD_DEPTH`` 4 we
+checked them on copies of the RTL with entry 35 always parked and entry 19
+without a rest list, and both fail ``resources``.
+
+A new draw on the current RTL, with these cases, catches 26 of 30 faults
+over all modules (26 needed) and 20 of 20 in control logic (14 needed),
+with one more control fault proved equivalent. Its four survivors are the
+three above and an inverted ``clk_scan`` at the NoC clock select, which
+only acts with ``test_mode`` high.
+
 Not covered
 -----------
 
@@ -317,7 +421,12 @@ Not covered
 * Only the default ``FWD_DEPTH`` is run, because the bench overrides no
   parameter.
 * The regional clock gates are not visible. DR-1 and DR-2 are covered by
-  function and latency at the ports.
+  function and latency at the ports. A gate that closes for one edge in
+  the middle of an isolated write-back only delays the write.
+* Single errors at data bits other than bit 0 cannot be made at the ports,
+  so the correction of those bits is not checked here.
+* ``test_mode`` is held low, so the test clock selects are checked only in
+  functional mode.
 * The protocol models' counterexamples have no directed tests yet.
 * Netlist runs are left to the sign-off command. The four-state simulator
   was also run from a random register state for ``latency`` and

@@ -393,6 +393,13 @@ package ctx_ref_pkg;
       reset_pending = 1;
     endfunction
 
+    // A NoC reset that overlaps the core flush clears the completion stage as well, so the
+    // completions and read answers that were due are lost.
+    function void drop_old_completions();
+      old_completions.delete();
+      old_reads = 0;
+    endfunction
+
     function logic [63:0] expected_completion(ctx_packet packet);
       return packet_completion(packet.lane, packet.flow, packet.tag, packet.inject == 1,
                                packet.inject == 2, packet.cookie);

@@ -532,6 +532,23 @@
       while (model.reset_pending)
         @(negedge clk_core);
     end
+
+    // pulses of one and two clk_core edges on an idle block with every regional gate closed,
+    // the flush meeting clk_noc at each phase
+    for (int round = 0; round < 10; round++) begin
+      wait_idle();
+      wait_cycles(30);
+      short_core_reset(round % 5, 1 + round / 5);
+      for (int cycle = 0; cycle < 1000 && model.reset_pending; cycle++)
+        @(negedge clk_core);
+      if (model.reset_pending) begin
+        model.fail($sformatf("no reset completion 1000 cycles after a core reset of %0d edges", 1 + round / 5));
+        finish_run();
+      end
+      send(register_read(REG_ID, rng.next()));
+      for (int i = 0; i < 4; i++)
+        send(make_packet(rng.below(LANES), rng.below(FLOWS)));
+    end
     drain();
   endtask
 
@@ -542,6 +559,24 @@
     for (int round = 0; round < 8; round++) begin
       wait_cycles(rng.range(400, 1000));
       noc_reset(reset_offset(), rng.range(3, 20));
+    end
+
+    // a completion held on offer through a NoC reset alone is offered again, and through
+    // both resets together it is dropped
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(rng.range(200, 400));
+      cpl_hold_low = 1;
+      while (noc_cpl_valid !== 1'b1)
+        @(negedge clk_core);
+      wait_cycles(rng.range(0, 20));
+      if (round % 2 == 0) begin
+        noc_reset(reset_offset(), rng.range(3, 20));
+        cpl_hold_low = 0;
+      end else begin
+        reset_both(reset_offset());
+        while (model.reset_pending)
+          @(negedge clk_core);
+      end
     end
     wait_cycles(300);
     drain();
@@ -669,7 +704,148 @@
                                i, restore_log[2][i], expected_order[i]));
     lane_allowed[2] = 1;
     traffic_percent = 100;
+    wait_idle();
+
+    every_entry_parked();
+    waiting_round_robin(4, 6);
+    waiting_round_robin(7, 4);
     drain();
+  endtask
+
+  // Every table entry gets an owner held at its lane, in entry order, and every entry but 1
+  // and 2 gets two successors parked on the next two lanes. The owner of entry 2 has the only
+  // flow on macro 7, so no descriptor of the burst of parks may hold back its write-back.
+  task automatic every_entry_parked();
+    logic [63:0] owners [$];
+    logic [63:0] word;
+    logic [31:0] occupancy;
+    int lane;
+    int entries;
+    int reads_before;
+    bit restored;
+
+    lanes_auto(1, 4, 100);
+    lane_open_limit = 64;
+    foreach (hold_manual[i])
+      hold_manual[i] = 1;
+
+    // owners until a descriptor is held back
+    do begin
+      lane = owners.size() % LANES;
+      word = make_packet(lane, fresh_macro_flow(owners.size() == 2 ? 7 : rng.below(7)));
+      send(word);
+      wait_sent();
+      restored = 0;
+      for (int cycle = 0; cycle < 40 && !restored; cycle++) begin
+        @(negedge clk_core);
+        restored = model.open_packet[lane][int'(word[47:40])].state != PACKET_WAITING;
+      end
+      if (restored)
+        owners.push_back(word);
+    end while (restored && owners.size() <= TABLE_MAX);
+    entries = owners.size();
+    $display("BENCH resources: table full with %0d entries", entries);
+    $display("FIGURE table_entries %0d", entries);
+    if (restored)
+      model.fail($sformatf("the table took more than %0d entries", TABLE_MAX));
+
+    // the held-back descriptor takes entry 0 when its owner saves
+    release_packet(int'(owners[0][61:59]), int'(owners[0][47:40]), core_cycle + 1);
+    wait_restored(word);
+    owners[0] = word;
+
+    // successors wait at the ingress FIFO until entry 1 is freed, then enter one per cycle
+    for (int entry = 0; entry < entries; entry++)
+      if (entry != 1 && entry != 2)
+        for (int j = 1; j <= 2; j++)
+          send(make_packet((int'(owners[entry][61:59]) + j) % LANES, int'(owners[entry][58:48])));
+    wait_cycles(60);
+
+    // entry 2 saves during the burst, and OCCUPANCY behind it finds that version written back
+    release_packet(int'(owners[1][61:59]), int'(owners[1][47:40]), core_cycle + 1);
+    wait_cycles(6);
+    release_packet(int'(owners[2][61:59]), int'(owners[2][47:40]), core_cycle + 1);
+    while (model.open_packet[int'(owners[2][61:59])][int'(owners[2][47:40])] != null &&
+           model.open_packet[int'(owners[2][61:59])][int'(owners[2][47:40])].state != PACKET_SAVED)
+      @(negedge clk_core);
+    reads_before = model.read_count;
+    send_queue.push_front(register_read(REG_OCCUPANCY, rng.next()));
+    while (model.read_count == reads_before)
+      @(negedge clk_core);
+    occupancy = model.last_read[REG_OCCUPANCY];
+    $display("BENCH resources: OCCUPANCY %h during the burst", occupancy);
+    if (occupancy[11:8] != 0 || int'(occupancy[5:0]) != entries - 2)
+      model.fail($sformatf("OCCUPANCY reads %0d live entries and %0d buffered during the burst, %0d and 0 expected",
+                           occupancy[5:0], occupancy[11:8], entries - 2));
+
+    // The owners save while every lane holds ready low, so that the later heads woken on
+    // each lane find no credit and wait.
+    wait_sent();
+    wait_cycles(40);
+    foreach (restore_hold_low[i])
+      restore_hold_low[i] = 1;
+    foreach (held_due[i])
+      release_lane(i, core_cycle + 1);
+    wait_cycles(100);
+    lanes_auto(1, 4, 100);
+    wait_idle();
+    lane_open_limit = 4;
+  endtask
+
+  // Lanes 0 to last hold ready low while each gets a number of packets of fresh flows, and
+  // then take restores together. Past the two restores that each lane port queue holds, the
+  // start arbiter must serve the lanes in turn. The lanes keep their restores until the end,
+  // so that no write-back holds a read back.
+  task automatic waiting_round_robin(int last, int per_lane);
+    int waiting [LANES];
+    int since [LANES];
+    int worst;
+    int lane;
+
+    lanes_auto(1, 4, 100);
+    for (lane = 0; lane <= last; lane++) begin
+      restore_hold_low[lane] = 1;
+      hold_manual[lane] = 1;
+    end
+    for (int i = 0; i < per_lane; i++)
+      for (lane = 0; lane <= last; lane++)
+        send(make_packet(lane, fresh_flow(rng.below(4))));
+    wait_sent();
+    wait_cycles(100);
+    restore_lane_order.delete();
+    restore_logging = 1;
+    for (lane = 0; lane <= last; lane++)
+      restore_hold_low[lane] = 0;
+    while (restore_lane_order.size() < per_lane * (last + 1))
+      @(negedge clk_core);
+    restore_logging = 0;
+    lanes_auto(1, 4, 100);
+    foreach (held_due[i])
+      release_lane(i, core_cycle + 1);
+    wait_idle();
+
+    foreach (waiting[i]) begin
+      waiting[i] = 0;
+      since[i] = 0;
+    end
+    worst = 0;
+    foreach (restore_lane_order[i]) begin
+      lane = restore_lane_order[i];
+      if (++waiting[lane] <= 2)
+        continue;
+      for (int other = 0; other <= last; other++)
+        if (other != lane && waiting[other] < per_lane) begin
+          since[other]++;
+          if (since[other] > worst)
+            worst = since[other];
+        end
+      since[lane] = 0;
+    end
+    $display("BENCH resources: lanes 0-%0d, %0d packets each, restored from lanes %p",
+             last, per_lane, restore_lane_order);
+    if (worst > last)
+      model.fail($sformatf("lanes 0-%0d: %0d waiting restores of other lanes between two of one lane, round robin allows %0d",
+                           last, worst, last));
   endtask
 
   // WHERE REQUESTS MEET

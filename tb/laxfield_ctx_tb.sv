@@ -175,6 +175,7 @@ module laxfield_ctx_tb;
   int lane_restores [LANES];
   bit restore_logging;
   int restore_log [LANES][$];
+  int restore_lane_order [$];     // lanes in the order of their restores while logging
   int save_wait_max;
   realtime save_wait_max_at;
   int save_wait_limit_checked;    // when set, an uncontended save must be taken within 4 cycles
@@ -219,6 +220,12 @@ module laxfield_ctx_tb;
   function automatic void release_lane(int lane, longint at_cycle);
     for (int i = 0; i < held_due[lane].size(); i++)
       held_due[lane][i] = at_cycle;
+  endfunction
+
+  function automatic void release_packet(int lane, int tag, longint at_cycle);
+    for (int i = 0; i < held_due[lane].size(); i++)
+      if (int'(held_word[lane][i][127:120]) == tag)
+        held_due[lane][i] = at_cycle;
   endfunction
 
   function automatic bit lanes_empty();
@@ -279,8 +286,10 @@ module laxfield_ctx_tb;
           if (ready) begin
             keep = model.restore(lane, restore_data, restore_offer_start[lane], edge_at);
             lane_restores[lane]++;
-            if (restore_logging)
+            if (restore_logging) begin
               restore_log[lane].push_back(int'(restore_data[127:120]));
+              restore_lane_order.push_back(lane);
+            end
             if (keep) begin
               held_word[lane].push_back({restore_data[127:120], 64'(rng.next()), restore_data[55:0]});
               held_due[lane].push_back(hold_manual[lane] ? NEVER :
@@ -367,7 +376,7 @@ module laxfield_ctx_tb;
   bit desc_taken;
   logic [63:0] desc_word;
   int cpl_ready_percent;
-  bit cpl_hold_low;
+  bit cpl_hold_low;               // also holds noc_cpl_ready low through a NoC reset
   bit cpl_offer_open;
   logic [63:0] cpl_offer_data;
   int desc_stall_run;
@@ -476,6 +485,16 @@ module laxfield_ctx_tb;
         return flow;
     end
     return rng.below(FLOWS / 4) * 4 + bank;
+  endfunction
+
+  function automatic int fresh_macro_flow(int macro);
+    int flow;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      flow = rng.below(FLOWS / 8) * 8 + macro;
+      if (!flow_used[flow])
+        return flow;
+    end
+    return rng.below(FLOWS / 8) * 8 + macro;
   endfunction
 
   function automatic logic [63:0] random_config();
@@ -640,7 +659,7 @@ module laxfield_ctx_tb;
 
     // COMPLETION STREAM
     if (!rst_noc_n)
-      cpl_ready_next = 1;
+      cpl_ready_next = !cpl_hold_low;
     else if (!noc_judge || cpl_hold_low)
       cpl_ready_next = 0;
     else
@@ -791,6 +810,50 @@ module laxfield_ctx_tb;
       reuse_lane = lanes[rng.below(lanes.size())];
       reuse_tag = last_freed_tag[reuse_lane];
     end
+  endtask
+
+  // A core reset pulse that covers exactly the given number of clk_core edges. Five clk_core
+  // cycles span four clk_noc cycles, so the phase (0 to 4) fixes where the flush meets clk_noc.
+  task automatic short_core_reset(int phase, int edges);
+    do
+      @(negedge clk_core);
+    while (core_cycle % 5 != phase);
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    model.core_reset_asserted($realtime);
+    core_reset_phase = 1;
+    core_phase_cycles = 0;
+    repeat (edges)
+      @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Both resets as at power-up, with rst_noc_n held 16 clk_noc cycles after rst_core_n.
+  // Together they clear the completion stage, so nothing that was due may arrive after them.
+  task automatic reset_both(real offset);
+    cpl_hold_low = 1;
+    repeat (2)
+      @(posedge clk_noc);
+    #(offset);
+    rst_core_n = 1'b0;
+    model.core_reset_asserted($realtime);
+    model.drop_old_completions();
+    core_reset_phase = 1;
+    core_phase_cycles = 0;
+    @(posedge clk_noc);
+    #(noc_period * rng.below(100) / 100.0);
+    rst_noc_n = 1'b0;
+    repeat (15)
+      @(posedge clk_noc);
+    #(noc_period * rng.below(100) / 100.0);
+    rst_noc_n = 1'b1;
+    repeat (rng.range(1, 6))
+      @(posedge clk_core);
+    #(core_period * rng.below(100) / 100.0);
+    rst_core_n = 1'b1;
+    cpl_hold_low = 0;
   endtask
 
   // an offset after a clk_noc edge, half of them within 30 ps of an edge
