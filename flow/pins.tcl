@@ -33,6 +33,16 @@ set_io_pin_constraint -pin_names [get_ports noc_*] \
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
   -region [format "left:0-%.3f" [expr {$die_height / 2}]]
 set centre [expr {$die_left + $die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {clk_* rst_*}] \
-  -region [format "bottom:%.3f-%.3f" [expr {$centre - $::env(CLOCK_CORRIDOR) / 2}] \
-    [expr {$centre + $::env(CLOCK_CORRIDOR) / 2}]]
+
+# CLOCK AND RESET PINS
+# Placed by hand on M5 tracks at the south centre, clk_core in the middle.
+# Left to the pin placer, a clock pin can land on M7, and no clock wire may
+# use M7.
+set pin_pitch [expr {20 * 0.048}]
+set die_bottom [expr {double([$die yMin]) / $dbu}]
+set x [expr {$centre - 2 * $pin_pitch}]
+foreach name {rst_noc_n clk_noc clk_core clk_scan rst_core_n} {
+  place_pin -pin_name $name -layer M5 -location [list $x $die_bottom] \
+    -pin_size {0.024 0.384} -force_to_die_boundary
+  set x [expr {$x + $pin_pitch}]
+}

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/laxfield_ctx.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/layout/results/asap7/laxfield_ctx/base/6_final.def"
+gds = "build/layout/results/asap7/laxfield_ctx/base/6_final.gds"
 
 # MODES
 [[mode]]
