@@ -3,13 +3,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+-include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/laxfield_ctx.toml
 SIGNOFF_CORES ?= 4
 PLACED_DEF = $(LAYOUT_RESULTS)/3_3_place_gp.def
 
-.PHONY: ci bench model function early equiv signoff clean
+.PHONY: ci bench model function early equiv layout signoff clean
 
 # FUNCTION
 bench:
@@ -26,6 +27,17 @@ early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 equiv: equiv-flow
+
+# ROUTED LEVEL AND SIGN-OFF
+# The routed level is built in its own folder on 8 cores, so that the CI
+# placement in build/flow is left alone.
+ROUTED_DIR = build/layout
+
+layout:
+	$(MAKE) LAYOUT_DIR=$(ROUTED_DIR) LAYOUT_CORES=8 syn place gds layout-picture route-check
+
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/laxfield_ctx
 
 # CONTINUOUS INTEGRATION
 ci:
