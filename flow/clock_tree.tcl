@@ -75,9 +75,10 @@ dict for {key iterms} $macro_pins {
   if {$parent ne $gated_net} {
     set parent [[[driver_of $parent] findITerm A] getNet]
   }
-  set name "clk_macro_[llength $macro_buffers]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] $name]
-  set net [odb::dbNet_create $block $name]
+  # Buffer and net take different names, or the netlist declares one name twice.
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] "clk_macro_buffer_$index"]
+  set net [odb::dbNet_create $block "clk_macro_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
@@ -147,10 +148,10 @@ foreach driver $roots {
     set location [list [expr {double($x) / $dbu}] [expr {double($y + $row_height * (2 + $added % 4)) / $dbu}]]
     if {$driver in $macro_buffers} {
       set buffer [insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-        -location $location -buffer_name clk_delay -net_name clk_delay]
+        -location $location -buffer_name clk_delay_buffer -net_name clk_delay]
     } else {
       set buffer [insert_buffer -net [get_nets [[$output getNet] getName]] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
-        -location $location -buffer_name clk_delay -net_name clk_delay]
+        -location $location -buffer_name clk_delay_buffer -net_name clk_delay]
     }
     set buffer [$block findInst [get_full_name $buffer]]
     estimate_parasitics -placement
@@ -229,7 +230,7 @@ foreach inst [$block getInsts] {
   }
   for {set stage 0} {$stage < $::env(SYNC_HOLD_STAGES)} {incr stage} {
     set buffer [insert_buffer -load_pins [get_pins [$inst getName]/D] -buffer_cell $::env(SYNC_HOLD_BUFFER) \
-      -buffer_name sync_hold -net_name sync_hold]
+      -buffer_name sync_hold_buffer -net_name sync_hold]
     lappend sync_buffers [get_full_name $buffer]
   }
 }

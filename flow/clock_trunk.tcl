@@ -131,7 +131,7 @@ foreach iterm [$trunk getITerms] {
   }
 }
 set branch_buffer [insert_buffer -load_pins $ungated_pins -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
-  -location [list [microns $centre_x] [microns $tap_y]] -buffer_name clk_core_ungated -net_name clk_core_ungated]
+  -location [list [microns $centre_x] [microns $tap_y]] -buffer_name clk_core_ungated_buffer -net_name clk_core_ungated]
 set branch_buffer [$block findInst [get_full_name $branch_buffer]]
 set branch [[$branch_buffer findITerm Y] getNet]
 puts "Clock trunk: [llength $ungated_pins] ungated sinks behind [$branch_buffer getName]"

@@ -1,7 +1,7 @@
 # SCAN ENABLE TREE RELEASE
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 0
     [[$inst findITerm Y] getNet] setDoNotTouch 0
   }

@@ -53,9 +53,9 @@ while {[llength $pins] > 1} {
   set inputs {}
   for {set first 0} {$first < [llength $pins]} {incr first $::env(SCAN_ENABLE_FANOUT)} {
     set group [lrange $pins $first [expr {$first + $::env(SCAN_ENABLE_FANOUT) - 1}]]
-    set name "scan_enable_${level}_[llength $inputs]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set index "${level}_[llength $inputs]"
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$index"]
+    set net [odb::dbNet_create $block "scan_enable_$index"]
     foreach pin $group {
       $pin connect $net
     }
@@ -70,7 +70,7 @@ while {[llength $pins] > 1} {
   incr level
 }
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
