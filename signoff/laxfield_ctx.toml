@@ -51,3 +51,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.read_gray", "u_egress_fifo.reserve_gray", "u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_noc_ports.flush_acknowledge", "u_noc_ports.flush_request"]
+reason = "Gray-coded FIFO pointers, and the request and acknowledge that carry a core reset into the NoC domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.sync_stage1"]
+reason = "the core reset pin, synchronized in both assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_noc_n"]
+to = ["u_noc_reset_sync.u_sync.sync_stage1"]
+reason = "the NoC reset pin, synchronized in both assertion and release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.storage"]
+to = ["u_noc_ports.head_data", "u_noc_ports.spare_data"]
+reason = "completion words, taken only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.storage"]
+to = ["u_ingress_fifo.g_output_register.output_data"]
+reason = "descriptor words, taken only once the synchronized write pointer shows them"
