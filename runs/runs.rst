@@ -13,7 +13,7 @@ R2     0524183      global placement    -41.6 / +144.8    -107.9          -     
 R3     0524183      early sign-off      -                 -               -          -           -         -                 kit-cell clock select, port entries
 R4     13b8831      global placement    -36.8 / +183.1    -75.9           -          0.099       -         23,101            placed within 5% of each period
 R5     bf54a80      global placement    -0.9 / +180.4     -0.9            -          0.100       -         23,101            CI chain passes from a clean checkout
-R6     0841055      GDS                 +13.8 / +156.6    0               +10.2 FF   0 over full 0         43,810 die        routed level; first sign-off input
+R6     0841055      GDS                 +13.8 / +156.6    0               +10.2 FF   0 (full)    0         43,810 die        routed level; first sign-off input
 =====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
