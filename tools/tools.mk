@@ -19,6 +19,16 @@ SIM_EXE ?= poppy
 SIM_CMD = $(SIM_EXE) sim
 SIM_VERILATE_CMD = $(SIM_EXE) verilate
 
+# SIMULATION OF NETLISTS
+# Netlists run from X with the kit's cell models and without their timing blocks.
+SIM_THREADS ?= 4
+SIM_NETLIST_CMD = $(SIM_CMD) --threads $(SIM_THREADS) -nospecify
+sim_top = --top $(1)
+
+# Random two-state start of module $(2) with seed $(1). Its assertions fire on
+# the random state before the reset, so they are dropped.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2) --two-state-no-assert
+
 # EQUIVALENCE
 EQUIV_EXE ?= eqcheck
 EQUIV_THREADS ?= 4
