@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/laxfield_ctx.toml
@@ -20,7 +20,7 @@ model:
 	$(MAKE) -C model
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # LAYOUT CHECKS
 early:
@@ -36,8 +36,13 @@ ROUTED_DIR = build/layout
 layout:
 	$(MAKE) LAYOUT_DIR=$(ROUTED_DIR) LAYOUT_CORES=8 syn place gds layout-picture route-check
 
+# The sign-off command and the project's own checks both run, and either
+# failing fails the target.
 signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/laxfield_ctx
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/laxfield_ctx || status=1; \
+	$(MAKE) CHECKS_LAYOUT_DIR=$(ROUTED_DIR) checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
