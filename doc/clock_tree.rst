@@ -128,9 +128,12 @@ Routing rules
 Results
 -------
 
-The figures come from the first routed run, on the netlist of commit
-13b8831 (FWD_DEPTH 4), at the final stage with parasitics extracted from the
-routed layout. Latency is the late arrival at SS and the early one at FF,
+The figures below come from the development run of these stages, on the
+netlist of commit 13b8831 (FWD_DEPTH 4), before the clock pins were moved to
+M5, at the final stage with parasitics extracted from the routed layout.
+Run R6 of the runs table, with the pins on M5, gave 326.0 ps of insertion
+and 37.5 ps of skew at SS (171.2 ps and 26.3 ps at FF) and a gate output
+spread of 2.9 ps. Latency is the late arrival at SS and the early one at FF,
 derates included, over all 13,684 register and macro clock pins of
 clk_core. Skew is the spread of those arrivals at each corner.
 
