@@ -16,7 +16,7 @@ SIGNOFF_CONFIG = signoff/laxfield_ctx.toml
 SIGNOFF_CORES ?= 4
 PLACED_DEF = $(LAYOUT_RESULTS)/3_3_place_gp.def
 
-.PHONY: ci bench model function early equiv layout signoff clean
+.PHONY: ci bench model function early equiv layout signoff release clean
 
 # FUNCTION
 # The bench runs in the simulator and in Verilator, which the sign-off command uses,
@@ -52,15 +52,21 @@ layout:
 # whatever an earlier one gave, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT ?= build/signoff/laxfield_ctx
 
 signoff: layout
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/laxfield_ctx || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) CHECKS_LAYOUT_DIR=$(ROUTED_DIR) checks || status=1; \
 	$(MAKE) trunk-report || status=1; \
 	exit $$status
+
+# The same sequence under the sign-off command's release bars (every check,
+# nothing open, figures within 2% of runs/signoff.csv), in a folder of its own.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # CONTINUOUS INTEGRATION
 ci:
