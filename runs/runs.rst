@@ -21,10 +21,11 @@ R10    01ebda9      crossings only      -                 -               -     
 R11    7af3be9      testbench           -                 -               -          -           -         -                 bounds 7 and 5 cycles; 28 of 30 mutants
 R12    c272bb6      whole sign-off      +20.2 (sign-off)  0               +9.8 FF    0 (full)    0         43,811 die        SIGNOFF PASS from a new checkout, recorded
 R13    c29ad6e      bench check only    -                 -               -          -           -         -                 bench figures unchanged after the reset sweep
+R14    8af7e67      release run         +20.2 (sign-off)  0               +9.8 FF    0 (full)    0         43,811 die        SIGNOFF PASS under --release; tagged v1.0
 =====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
 ``r3_early_signoff.rst``, ``r4_placement.rst``, ``r5_clean_checkout.rst``,
 ``r6_first_route.rst``, ``r7_first_signoff.rst``, ``r8_frozen_outline.rst``,
 ``r9_timing_audit.rst``, ``r10_crossings.rst``, ``r11_testbench.rst``,
-``r12_signoff_pass.rst``, ``r13_bench_record.rst``.
+``r12_signoff_pass.rst``, ``r13_bench_record.rst``, ``r14_release.rst``.
