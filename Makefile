@@ -1,4 +1,3 @@
-# Laxfield-CTX: RTL to placed database, checks and sign-off.
 SHELL := /bin/bash
 
 # The flow scripts and the kit, where this machine has them.

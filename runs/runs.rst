@@ -3,26 +3,29 @@ Runs
 
 Each run that decided something has a record below the table. Slack is
 the worst setup slack at the SS corner with 5% derates, from the stage
-named, and hold is at FF. A dash means the stage does not give the figure.
+named, and hold is at FF. Three areas are kept apart. Cell area is the
+standard-cell area after synthesis, design area is the cell and macro area
+that the placer reports, and die area is the outline. A dash means the
+stage does not give the figure.
 
-=====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
-Run    Commit       Stage reached       WNS core / noc    TNS core        Hold       Overflow    DRC       Area (um2)        Decided
-=====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
-R1     8e410b3      synthesis x 3       met by estimate   -               -          -           -         20,920 (depth 4)  FWD_DEPTH 4; no depth near 50,000 cells
-R2     0524183      global placement    -41.6 / +144.8    -107.9          -          0.099       -         -                 floorplan and pins work; save path first
-R3     0524183      early sign-off      -                 -               -          -           -         -                 kit-cell clock select, port entries
-R4     13b8831      global placement    -36.8 / +183.1    -75.9           -          0.099       -         23,101            placed within 5% of each period
-R5     bf54a80      global placement    -0.9 / +180.4     -0.9            -          0.100       -         23,101            CI chain passes from a clean checkout
-R6     0841055      GDS                 +13.8 / +156.6    0               +10.2 FF   0 (full)    0         43,810 die        routed level; first sign-off input
-R7     0841055      whole sign-off      +20.2 (sign-off)  0               +9.8 FF    -           0         43,810 die        23 pass; crossings, audit time-out, record
-R8     2d47aad      GDS                 +13.8 / +156.6    0               +10.2 FF   0 (full)    0         43,811 die        frozen outline reproduces R6 exactly
-R9     dfd9d05      audit sessions      -                 -               -          -           -         -                 audit takes 2 h 50 min a mode; patience 4
-R10    01ebda9      crossings only      -                 -               -          -           -         -                 every crossing has an entry as built
-R11    7af3be9      testbench           -                 -               -          -           -         -                 bounds 7 and 5 cycles; 28 of 30 mutants
-R12    c272bb6      whole sign-off      +20.2 (sign-off)  0               +9.8 FF    0 (full)    0         43,811 die        SIGNOFF PASS from a new checkout, recorded
-R13    c29ad6e      bench check only    -                 -               -          -           -         -                 bench figures unchanged after the reset sweep
-R14    8af7e67      release run         +20.2 (sign-off)  0               +9.8 FF    0 (full)    0         43,811 die        SIGNOFF PASS under --release; tagged v1.0
-=====  ===========  ==================  ================  ==============  =========  ==========  ========  ================  ===========================================
+=====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
+Run    Commit   Stage reached     WNS core / noc    TNS core  Hold      Overflow  DRC    Cell area (um2)  Design area (um2)  Die area (um2)  Decided
+=====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
+R1     8e410b3  synthesis x 3     met by estimate   -         -         -         -      20,920           -                  -               FWD_DEPTH 4; no depth near 50,000 cells
+R2     0524183  global placement  -41.6 / +144.8    -107.9    -         0.099     -      -                -                  -               floorplan and pins work; save path first
+R3     0524183  early sign-off    -                 -         -         -         -      -                -                  -               kit-cell clock select, port entries
+R4     13b8831  global placement  -36.8 / +183.1    -75.9     -         0.099     -      -                23,101             -               placed within 5% of each period
+R5     bf54a80  global placement  -0.9 / +180.4     -0.9      -         0.100     -      -                23,101             -               CI chain passes from a clean checkout
+R6     0841055  GDS               +13.8 / +156.6    0         +10.2 FF  0 (full)  0      -                -                  43,810          routed level; first sign-off input
+R7     0841055  whole sign-off    +20.2 (sign-off)  0         +9.8 FF   -         0      -                -                  43,810          23 pass; crossings, audit time-out, record
+R8     2d47aad  GDS               +13.8 / +156.6    0         +10.2 FF  0 (full)  0      -                -                  43,811          frozen outline reproduces R6 exactly
+R9     dfd9d05  audit sessions    -                 -         -         -         -      -                -                  -               audit takes 2 h 50 min a mode; patience 4
+R10    01ebda9  crossings only    -                 -         -         -         -      -                -                  -               every crossing has an entry as built
+R11    7af3be9  testbench         -                 -         -         -         -      -                -                  -               bounds 7 and 5 cycles; 28 of 30 mutants
+R12    c272bb6  whole sign-off    +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          SIGNOFF PASS from a new checkout, recorded
+R13    c29ad6e  bench check only  -                 -         -         -         -      -                -                  -               bench figures unchanged after the reset sweep
+R14    8af7e67  release run       +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          SIGNOFF PASS under --release; tagged v1.0
+=====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
 ``r3_early_signoff.rst``, ``r4_placement.rst``, ``r5_clean_checkout.rst``,
