@@ -3,11 +3,18 @@ Design review findings
 
 The plan was reviewed twice before design work, each time by reading it
 against the requirements and working concrete cases through it. Nothing was
-simulated for the reviews themselves. Each finding below is a case that
-fails on the plan as it then stood, with the fix that the specification now
-carries and the test or run that covers it. R2 findings come from the
-second reading, and F3 findings from a review of the landed RTL, testbench
-and flow.
+simulated for those two reviews. Each finding below is a case that fails on
+the plan as it then stood, with the fix that the specification now carries
+and the test or run that covers it. R2 findings come from the second
+reading, and F3 findings from a review of the landed RTL, testbench and
+flow.
+
+E1 findings come from a review of the planned release 1.1 change (a
+pending core reset in the flush handshake) before its patch was written.
+The cases were worked by hand against the RTL and run in a small
+simulation model of the NoC ports, both FIFOs and the reset synchronizers,
+with crossing delays up to the 1,000 ps bound. That model is not part of
+the project. F5 findings come from a review of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +190,114 @@ and flow.
      - minor
      - An overview of macros, placed cells and the clock trunk.
      - ``make layout`` (overview picture)
+   * - E1-1
+     - The planned change also forced the acknowledge low with the
+       synchronized NoC reset. A NoC reset that rises while the
+       acknowledge is high cuts it to one clk_noc cycle, each side stops
+       holding its FIFOs before the other side's cleared Gray pointer has
+       crossed, and the core reads flushed descriptors while the NoC side
+       loads an old reset completion that is not marked stale (179 of 1,500
+       model runs with crossing delays).
+     - serious
+     - The acknowledge stays as in release 1.0, with no reset. A core reset
+       raises the request itself, and a reset seen during the acknowledge
+       is kept in ``flush_pending``.
+     - testbench run ``noc_reset`` (a NoC reset from n0 to n1 + 6 after a
+       core reset)
+   * - E1-2
+     - With the request rising only while the acknowledge is known to be
+       low, a four-state power-up with a short ``rst_core_n`` left the
+       request and every NoC handshake output unknown for good, and a
+       ``rst_noc_n`` asserted 3 to 4 ns after ``rst_core_n`` no longer
+       cleared the completion stage.
+     - serious
+     - As E1-1, so the core reset resolves the handshake alone. The
+       interface specification now states that ``rst_core_n`` is held for
+       at least 10 clk_core cycles at power-up.
+     - four-state reset check on the ECO database (``make eco-checks``)
+   * - E1-3
+     - The ``core_reset`` sweep required a second request that falls
+       between two clk_noc edges, which release 1.1 removes by
+       construction.
+     - moderate
+     - The sweep counts core resets that no clk_noc edge answers
+       (``reset_flush_missed``, 0 required) and requires second resets that
+       meet the acknowledge.
+     - testbench run ``core_reset``, and the release 1.0 RTL as a bad input
+   * - E1-4
+     - Under the planned change the power-up flush reached the completion
+       stage 3 clk_noc edges later, leaving under one cycle of margin in the
+       8-cycle power-up rule.
+     - moderate
+     - As E1-1. Power-up keeps the release 1.0 edges.
+     - four-state reset check on the ECO database
+   * - E1-5
+     - ``core_flush`` dropped for the cycle between the acknowledge's fall
+       and the pending request's rise.
+     - minor
+     - ``core_flush`` includes ``flush_pending``.
+     - core flush probe in ``core_reset``
+   * - E1-6
+     - The crossing entries and the NoC note still described the release
+       1.0 handshake.
+     - minor
+     - Both describe the circuit as built, with the one short request that
+       a core reset can raise during the acknowledge.
+     - crossings check of the ECO configuration
+   * - E1-7
+     - Under the planned change a long NoC reset that overlaps a core reset
+       kept the core side in flush, so the lanes stalled after about 5
+       saves instead of about 20.
+     - minor
+     - As E1-1. The core side is released as in release 1.0.
+     - testbench run ``noc_reset``
+   * - E1-8
+     - Found by reasoning on the circuit as built: when the NoC side
+       samples the short request of a reset that came during the
+       acknowledge, the acknowledge can rise again for it and end the
+       pending request after a cycle or two.
+     - minor
+     - None needed. The NoC side has then flushed after that reset, from
+       the short request, and the handshake ends idle.
+     - ``reset_flush_missed`` in ``core_reset``
+   * - E1-9
+     - Found while testing release 1.1: a NoC reset whose synchronized
+       reset meets only the last clk_noc edge of a core reset's flush drops
+       the completion on offer but leaves it marked stale, so the next
+       reset completion is taken as stale and ``noc_desc_ready`` stays low
+       until another core reset. Release 1.0 has the same fault.
+     - serious
+     - A head that a NoC reset drops during the flush is not marked stale.
+       A second review of the fix found no fault in it, and found that the
+       interface text on NoC resets during the flush held only for internal
+       signals, which it now states in port terms.
+     - testbench run ``noc_reset`` (NoC resets from n0 to n1 + 6), and the
+       release 1.0 line as a bad input
+   * - F5-1
+     - The runs table's area column mixed synthesized cell area, placed
+       design area and die area.
+     - minor
+     - Each quantity has its own column and unit.
+     - runs table
+   * - F5-2
+     - No run record showed the paths behind the sign-off's setup and hold
+       slack.
+     - minor
+     - The release record lists the three worst setup and hold paths of
+       release 1.0 and of release 1.1, with what would be tried next.
+     - release 1.1 run record
+   * - F5-3
+     - The Makefile opened with a header comment, unlike the team's other
+       files.
+     - minor
+     - Removed.
+     - Makefile
+   * - F5-4
+     - The README's clean DRC, LVS, routing and equivalence row and the
+       release record left out what the sign-off command notes about its
+       own coverage (DRC on a fifth of the windows, LVS without devices,
+       sampled write-data points, functional mode only, one RC rule set).
+     - moderate
+     - The README and the release record state each note and what covers
+       it. Further DRC seeds were run and their windows counted.
+     - DRC seed runs in the release 1.1 run record

@@ -3,7 +3,32 @@ Laxfield-CTX integration notes
 
 These notes are for the cluster top that instantiates Laxfield-CTX. The
 port list and the protocol are in the interface specification. What
-follows is what the top must provide, and what it can rely on.
+follows is what the top must provide, and what it can rely on. They
+describe release 1.1.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with a functional ECO in the NoC port logic,
+made on the signed-off routed database. For the top:
+
+* Pins, outline, pin order, the LEF abstract and the reserved M7 tracks are
+  unchanged. Of the placement only the new cells beside the NoC port
+  registers differ, and the clock tree only by one new register on an
+  existing clk_core leaf.
+* The timing views (netlist, SPEF, SDC and Liberty) are written again from
+  the ECO database and must replace those of release 1.0. The GDS changes
+  in the ECO region.
+* Every core reset now ends in a whole flush of the NoC side, at any
+  spacing from the one before, so the rule that spaced core resets by the
+  previous reset completion is gone.
+* A NoC reset that meets only the last clk_noc edge of a core reset's
+  flush no longer leaves the descriptor stream closed. In release 1.0 the
+  dropped completion on offer stayed marked stale, the next reset
+  completion was then taken as stale, and ``noc_desc_ready`` stayed low
+  until another core reset.
+* ``rst_core_n`` is held for at least 10 clk_core cycles at power-up, a
+  rule that release 1.0 needed as well and did not state.
 
 What the cluster must keep
 --------------------------
@@ -30,8 +55,7 @@ What the cluster must keep
   cycle are one completion per clk_noc cycle), and once the egress FIFO and
   the completion queue are full the block stops accepting saves at every
   lane.
-* The power-up order and the spacing of core resets are rules as well.
-  They are given under Resets below.
+* The power-up order is a rule as well. It is given under Resets below.
 
 Clocks and timing
 -----------------
@@ -122,7 +146,8 @@ Event                What the top sees
 ===================  ===================================================================
 Power-up             Both resets are asserted while both clocks run, and ``rst_noc_n``
                      stays asserted for at least 8 clk_noc cycles after ``rst_core_n``
-                     is asserted, so that the completion output stage is cleared. The
+                     is asserted, so that the completion output stage is cleared.
+                     ``rst_core_n`` stays asserted for at least 10 clk_core cycles. The
                      releases need no order (the testbench releases ``rst_noc_n``
                      first, and the other order is not simulated). After release the
                      lane ports stay quiet for the 256 cycles of the init engine, the
@@ -150,17 +175,14 @@ NoC reset alone      ``noc_desc_ready`` and ``noc_cpl_valid`` fall on the third
                      completion queue stops saves at the lanes until it ends.
 ===================  ===================================================================
 
-The top must keep two more rules:
+The top must keep one more rule and can rely on a second:
 
 * After a core reset the NoC side takes the reset completion, or the
   descriptor stream stays closed.
-* The top asserts ``rst_core_n`` again only after the reset completion of
-  the previous core reset has been taken. A core reset of one clk_core
-  cycle that starts within about 6 ns after the previous one's flush
-  request has fallen may not reach the NoC side, a known weakness that the
-  note NoC side and top level describes in its section Resets. The reset
-  completion enters the egress FIFO only after that handshake has ended,
-  so a reset that waits for it stays clear of the window.
+* Core resets need no spacing. A core reset that comes during the flush
+  handshake of the one before is kept pending and gets a handshake of its
+  own once that one has ended (see the note NoC side and top level,
+  section Resets).
 
 A NoC reset that overlaps the NoC side of a core reset's flush also clears
 the completion on offer, as at power-up.

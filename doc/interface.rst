@@ -204,8 +204,9 @@ Rules for the cluster
 * At power-up both clocks run while both resets are asserted, and
   ``rst_noc_n`` stays asserted for at least 8 clk_noc cycles after
   ``rst_core_n`` is asserted, so that the completion output stage is cleared.
-* ``rst_core_n`` is asserted again only after the reset completion of the
-  previous core reset has been taken (see Resets).
+  ``rst_core_n`` stays asserted for at least 10 clk_core cycles, so that
+  the flush handshake leaves its unknown power-up state in a four-state
+  simulation. Release 1.0 needed the same and did not state it.
 * ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
 Ordering and latency
@@ -317,13 +318,30 @@ comes before the first one's reset completion has been queued (during the
 init engine, for example), and two otherwise. The NoC side may reopen the
 descriptor stream on the first before it sees the second, so a descriptor
 accepted between the two reset completions can be lost, and the second
-reset completion closes its tag. A core reset of a single clk_core cycle
-that starts within about 6 ns after the previous reset's flush request has
-fallen may leave the NoC side unflushed. The cluster therefore asserts
-``rst_core_n`` again only after the previous reset completion has been
-taken. The reset completion enters the egress FIFO only after the flush
-handshake has ended, so that rule keeps every core reset clear of the
-window.
+reset completion closes its tag. Every core reset, of any length and at any
+spacing from the one before, is followed by a flush of the NoC side that
+starts after the reset has begun. The cluster sees the same completions at
+every spacing:
+
+=============================================  ==============================================
+Second core reset                              Completions that the cluster sees
+=============================================  ==============================================
+before the first reset completion is queued    one reset completion, after the second reset
+(within the init engine's 256 cycles)
+while the first reset completion waits in the  that completion is dropped, and one reset
+egress FIFO or behind the completion on offer  completion follows the second reset
+while the first reset completion is on offer   it is kept and offered, but taking it does not
+                                               reopen the stream. The second reset completion
+                                               follows and reopens it
+after the first reset completion was taken     two reset completions, each reopening the
+                                               stream in turn
+=============================================  ==============================================
+
+Release 1.0 differed in one case. There, a core reset of a single clk_core
+cycle that started within about 6 ns after the previous reset's flush
+request had fallen could leave the NoC side unflushed, and the cluster
+asserted ``rst_core_n`` again only after the previous reset completion had
+been taken. Release 1.1 needs no such rule.
 
 NoC reset alone
 ~~~~~~~~~~~~~~~
@@ -353,8 +371,17 @@ At power-up both resets are asserted with both clocks running, and
 ``rst_core_n`` is asserted. The completion stage is cleared only while the
 synchronized NoC reset and the core flush are seen together, so the
 completion on offer is then dropped as well, and the reset completion is
-the first completion. This holds whenever a NoC reset overlaps the NoC
-side of a core reset's flush. The releases need no order.
+the first completion. The same happens when the synchronized NoC reset is
+high at any clk_noc edge from n1 to the end of a core reset's flush, which
+comes 3 to 5 clk_noc cycles after n1 for a short core reset and later for a
+long one. Near the first and last edges of the flush,
+and between the two flushes of a core reset that was still asserted when
+the acknowledge came, the completion on offer can be kept instead. It is
+then stale, and taking it does not reopen the stream, so the stream always
+reopens on the latest reset completion. The releases need no order. In
+release 1.0 a NoC reset that met only the last clk_noc edge of the flush
+left the dropped completion marked stale, so the next reset completion did
+not reopen the stream.
 
 **The first cycle after a reset** behaves as any other: a descriptor or a
 save offered then is accepted as soon as ready is high.

@@ -101,6 +101,10 @@ for these reasons:
   1,000 ps has settled by then.
 * The flush request and acknowledge are levels that stay put until the
   other side answers, so any bound serves them, and they take the same one.
+  The only short request is the one that a core reset raises while the
+  old acknowledge is still seen (see Resets). Whether the NoC side samples
+  it does not matter, because ``flush_pending`` raises a whole request
+  after it.
 
 The storage on ``clk_xbar`` is timed as ``clk_core``, because the gate
 passes the clock through.
@@ -154,26 +158,43 @@ then drops the acknowledge, and the core side sees it fall. Each side treats
 both FIFOs as empty and full while its own part of the handshake is
 active, and it changes its pointers only by single Gray steps or while the
 other side is blocked, so a cleared pointer is never read half-changed. The
-handshake takes about 12 ns, far less than the init engine's 256 cycles, so
-the reset completion never waits for it.
+handshake takes about 10 ``clk_core`` cycles, far less than the init
+engine's 256 cycles, so the reset completion never waits for it.
 
-A second core reset that starts while the acknowledge of the first is still
-high on the core side is a known weakness. The request rises again for as
-long as ``rst_core`` is high and falls as soon as it is low, because the old
-acknowledge is still seen. A request of a single ``clk_core`` cycle can fall
-between two ``clk_noc`` edges, and the NoC side then does not flush for the
-second reset. The window is about 6 ns after the first request falls. The
-``core_reset`` run sweeps a second one-cycle reset over that window at 45
-offsets. In two of them the NoC side really misses the request, and the
-block still behaves as the interface specification says, with one reset
-completion for the pair, because the descriptor stream has been closed
-since the first reset and nothing is left to flush. The RTL is unchanged.
+**Core resets close together.** A core reset that comes while the core
+side still sees the acknowledge of an earlier request sets ``rst_core``'s
+usual request, but that request falls as soon as ``rst_core`` is low,
+because the old acknowledge is still seen. It can be a single
+``clk_core`` cycle long and fall between two ``clk_noc`` edges. The reset is
+therefore also kept in ``flush_pending``, a ``clk_core`` register that is
+set by ``rst_core`` while the acknowledge is seen and holds until the
+acknowledge has fallen. At that edge it raises the request again, and this
+request is held until it is acknowledged like any other. Every core reset,
+of any length and at any spacing from the one before, is so followed by a
+whole handshake, and the NoC side flushes after the reset has started.
+``core_flush`` includes ``flush_pending``, so the core side stays held from
+the reset until the handshake is idle.
+
+A core reset that is still asserted when the acknowledge arrives also
+leaves a reset pending, and gets a second handshake about 10 cycles after
+the first. Both end within the init engine's 256 cycles. The second one
+finds both FIFOs empty and the descriptor stream closed, so the ports show
+no difference.
+
+Release 1.0 had no ``flush_pending``. There, a core reset of a single
+``clk_core`` cycle that started within about 6 ns after the previous
+request had fallen could leave the NoC side without a flush, and the
+``core_reset`` sweep found 2 such resets in 45. No port showed it, because
+the init engine's 256 cycles outlast that window.
 
 The completion on offer at the core reset (the head of the completion
 stage) is kept and offered until taken. The completion behind it in the
 spare register and everything in the egress FIFO are dropped. The head is
 marked stale, and ``noc_desc_ready`` stays low until a reset completion is
-taken that is not stale. A stale reset completion is one left over from an
+taken that is not stale. A head that a NoC reset drops during the flush is
+not marked stale, since the next completion to load into the head is the
+reset completion. Release 1.0 marked it when the NoC reset met only the
+flush's last clk_noc edge, and the stream then stayed closed. A stale reset completion is one left over from an
 earlier core reset, and taking it does not reopen the stream. Ready is high
 in the ``clk_noc`` cycle after the reset completion's transfer, so a
 descriptor offered then is accepted at the next edge.
