@@ -3,8 +3,9 @@ LAYOUT_DIR ?= build/flow
 LAYOUT_CORES ?= 4
 LAYOUT_SDC ?= constraints/laxfield_ctx.sdc
 LAYOUT_VIEWER ?= openroad
-LAYOUT_RESULTS = $(abspath $(LAYOUT_DIR))/results/asap7/laxfield_ctx/base
-LAYOUT_REPORTS = $(abspath $(LAYOUT_DIR))/reports/asap7/laxfield_ctx/base
+LAYOUT_VARIANT ?= base
+LAYOUT_RESULTS = $(abspath $(LAYOUT_DIR))/results/asap7/laxfield_ctx/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS = $(abspath $(LAYOUT_DIR))/reports/asap7/laxfield_ctx/$(LAYOUT_VARIANT)
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \

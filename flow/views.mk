@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # Every view is written from the routed database into build/views, and then
-# checked.
+# checked. The views are those of release 1.1, from the ECO database.
 VIEWS_LAYOUT_DIR ?= build/layout
+VIEWS_VARIANT ?= eco1
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
-VIEWS_RESULTS = $(abspath $(VIEWS_LAYOUT_DIR))/results/asap7/laxfield_ctx/base
+VIEWS_RESULTS = $(abspath $(VIEWS_LAYOUT_DIR))/results/asap7/laxfield_ctx/$(VIEWS_VARIANT)
 VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_LOGS = $(VIEWS_DIR)/logs

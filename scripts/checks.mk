@@ -2,12 +2,15 @@
 CHECKS_LAYOUT_DIR ?= build/layout
 CHECKS_DIR ?= build/checks
 CHECKS_TOOL ?= $(LAYOUT_VIEWER)
-CHECKS_RESULTS = $(abspath $(CHECKS_LAYOUT_DIR))/results/asap7/laxfield_ctx/base
-CHECKS_LOGS = $(abspath $(CHECKS_LAYOUT_DIR))/logs/asap7/laxfield_ctx/base
+CHECKS_VARIANT ?= base
+CHECKS_DESIGN ?= design.json
+CHECKS_RESULTS = $(abspath $(CHECKS_LAYOUT_DIR))/results/asap7/laxfield_ctx/$(CHECKS_VARIANT)
+CHECKS_LOGS = $(abspath $(CHECKS_LAYOUT_DIR))/logs/asap7/laxfield_ctx/$(CHECKS_VARIANT)
+CHECKS_SCAN_REPORT ?= $(CHECKS_LOGS)/3_1_place_gp_skip_io.log
 ROUTED_DEF ?= $(CHECKS_RESULTS)/6_final.def
 ROUTED_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 ROUTED_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
-FLOORPLAN_DEF ?= $(CHECKS_RESULTS)/2_floorplan.def
+FLOORPLAN_DEF ?= $(abspath $(CHECKS_LAYOUT_DIR))/results/asap7/laxfield_ctx/base/2_floorplan.def
 
 CHECK_LEFS = LEF_FILES="$(LAYOUT_LEFS)"
 CHECK_OPENROAD = $(CHECKS_TOOL) -no_splash -exit
@@ -26,7 +29,7 @@ CHECK_LIBS = SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF
 # Simulation
 CELL_MODELS = $(CHECKS_DIR)/cell_models.v
 MACRO_MODELS = models/fakeram_256x128.v models/fakeregfile_128x64.v
-CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
 SIM_GATES = $(SIM_NETLIST_CMD) $(abspath $(CELL_MODELS)) $(abspath $(MACRO_MODELS))
 RESET_SEED ?= 11
 
@@ -53,7 +56,7 @@ check-scan: $(CELL_MODELS)
 	$(SIM_SETUP)
 	mkdir -p $(CHECKS_DIR)/scan
 	python3 scripts/scan_chains.py $(ROUTED_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.args \
-	  --report $(CHECKS_LOGS)/3_1_place_gp_skip_io.log | tee $(CHECKS_DIR)/scan/chains.txt; \
+	  --report $(CHECKS_SCAN_REPORT) | tee $(CHECKS_DIR)/scan/chains.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(SIM_GATES) $(abspath $(ROUTED_NETLIST)) tests/scan/scan_shift_tb.sv $(call sim_top,scan_shift_tb) \
 	  $$(cat $(CHECKS_DIR)/scan/chains.args) > $(CHECKS_DIR)/scan/shift.log 2>&1; status=$$?; \
@@ -62,11 +65,15 @@ check-scan: $(CELL_MODELS)
 
 # FOUR-STATE RESET
 # RTL from power-up and from a random start, then the routed netlist from
-# power-up and after a scan load.
-RESET_RUNS = rtl_powerup rtl_random netlist_powerup netlist_scan
+# power-up and after a scan load. The staggered power-up asserts rst_noc_n
+# 4 ns after rst_core_n, with the least overlap that the power-up rule
+# allows.
+RESET_RUNS = rtl_powerup rtl_staggered rtl_random netlist_powerup netlist_staggered netlist_scan
 RESET_rtl_powerup = $(SIM_GATES) $(CHECK_RTL) +start=powerup
+RESET_rtl_staggered = $(SIM_GATES) $(CHECK_RTL) +start=staggered
 RESET_rtl_random = $(SIM_GATES) $(CHECK_RTL) +start=random $(call sim_random_start,$(RESET_SEED),laxfield_ctx)
 RESET_netlist_powerup = $(SIM_GATES) $(abspath $(ROUTED_NETLIST)) +start=powerup
+RESET_netlist_staggered = $(SIM_GATES) $(abspath $(ROUTED_NETLIST)) +start=staggered
 RESET_netlist_scan = $(SIM_GATES) $(abspath $(ROUTED_NETLIST)) +start=scan $$(cat $(CHECKS_DIR)/scan/chains.args)
 
 check-reset: $(CELL_MODELS)

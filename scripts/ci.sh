@@ -30,7 +30,9 @@ step() {
 
 # A later step reads what an earlier one built, so a failed build fails
 # the steps after it as well.
-step function make function
+# The release 1.0 and ECO configurations' function checks run side by
+# side, each on 7 cores.
+step function make -j 2 --output-sync=target function eco-function SIGNOFF_CORES=7
 step synthesis make syn
 step placement make place
 step floorplan_cases make floorplan-check-cases

@@ -153,6 +153,31 @@ module reset_tb;
       #0.1 rst_core_n = 1;
       repeat (ARM_CYCLES) @(posedge clk_noc);
       #0.1 rst_noc_n = 1;
+    end else if (start == "staggered") begin
+
+      // Power-up, NoC reset late
+      // rst_noc_n follows rst_core_n by 4 ns and is released 8 clk_noc
+      // cycles after rst_core_n fell, the least overlap that the power-up
+      // rule allows.
+      rst_core_n = 0;
+      clocks_on = 1;
+      fork
+        #4 rst_noc_n = 0;
+        begin
+          repeat (8) @(posedge clk_noc);
+          #0.1 rst_noc_n = 1;
+        end
+        begin
+          repeat (ARM_CYCLES) @(posedge clk_core);
+          core_armed = 1;
+        end
+        begin
+          repeat (ARM_CYCLES) @(posedge clk_noc);
+          noc_armed = 1;
+        end
+      join
+      repeat (RESET_CYCLES) @(posedge clk_core);
+      #0.1 rst_core_n = 1;
     end else begin
 
       // Core reset alone
