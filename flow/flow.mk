@@ -129,6 +129,10 @@ overview-picture: $(LAYOUT_RESULTS)/6_final.gds
 
 # The routed DEF must keep the M7 reservation blocked and free of block
 # wiring, and the clock trunk on M5.
+ROUTE_CHECK_VARIANT ?= $(LAYOUT_VARIANT)
+ROUTE_CHECK_RESULTS = $(abspath $(LAYOUT_DIR))/results/asap7/laxfield_ctx/$(ROUTE_CHECK_VARIANT)
+ROUTE_CHECK_REPORTS = $(abspath $(LAYOUT_DIR))/reports/asap7/laxfield_ctx/$(ROUTE_CHECK_VARIANT)
+
 route-check:
-	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_VIEWER) -no_splash -exit flow/route_check.tcl \
-	  > $(LAYOUT_REPORTS)/route_check.txt; status=$$?; cat $(LAYOUT_REPORTS)/route_check.txt; exit $$status
+	LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(ROUTE_CHECK_RESULTS)/6_final.def $(LAYOUT_VIEWER) -no_splash -exit flow/route_check.tcl \
+	  > $(ROUTE_CHECK_REPORTS)/route_check.txt; status=$$?; cat $(ROUTE_CHECK_REPORTS)/route_check.txt; exit $$status

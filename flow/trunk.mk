@@ -14,7 +14,7 @@ TRUNK_ROUTE_CHECK = $(abspath $(TRUNK_LAYOUT_DIR))/reports/asap7/laxfield_ctx/$(
 trunk-report:
 	$(MAKE) --no-print-directory CHECKS_LAYOUT_DIR=$(TRUNK_LAYOUT_DIR) CHECKS_VARIANT=$(TRUNK_VARIANT) \
 	  CHECKS_DIR=$(TRUNK_CHECKS_DIR) check-clocks
-	$(MAKE) --no-print-directory LAYOUT_DIR=$(TRUNK_LAYOUT_DIR) LAYOUT_VARIANT=$(TRUNK_VARIANT) route-check
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(TRUNK_LAYOUT_DIR) ROUTE_CHECK_VARIANT=$(TRUNK_VARIANT) route-check
 	mkdir -p $(VIEWS_DIR)
 	{ echo "Clock trunk of laxfield_ctx, from the $(TRUNK_VARIANT) database in $(abspath $(TRUNK_LAYOUT_DIR))"; echo; \
 	  grep -v '^\(PASS\|FAIL\)' $(TRUNK_CHECKS_DIR)/trunk_report.txt; echo; \
