@@ -23,3 +23,27 @@ laxfield_ctx,setup_slack_ns,0.020209
 laxfield_ctx,synth_cells,62879
 laxfield_ctx,timed_endpoints,64466
 laxfield_ctx,wire_length_um,768636
+laxfield_ctx-eco1,bench_burst_save_stalls,0
+laxfield_ctx-eco1,bench_core_cycles_per_restore,1.25
+laxfield_ctx-eco1,bench_core_cycles_per_save,1.25
+laxfield_ctx-eco1,bench_cycles,13688
+laxfield_ctx-eco1,bench_forward_latency_max,5
+laxfield_ctx-eco1,bench_lane_stall_core_cycles_per_restore,1.25
+laxfield_ctx-eco1,bench_restore_accept_latency_max,11.11
+laxfield_ctx-eco1,bench_save_accept_max,3
+laxfield_ctx-eco1,bench_table_entries,36
+laxfield_ctx-eco1,bench_window_end_ns,13424
+laxfield_ctx-eco1,bench_window_start_ns,923
+laxfield_ctx-eco1,cell_area_um2,11831.9
+laxfield_ctx-eco1,core_area_um2,41972.9
+laxfield_ctx-eco1,die_area_um2,43810.7
+laxfield_ctx-eco1,excepted_endpoints,436
+laxfield_ctx-eco1,exceptions,16
+laxfield_ctx-eco1,hold_slack_ns,0.009839
+laxfield_ctx-eco1,max_delays_ns,2.25
+laxfield_ctx-eco1,period_ns,1
+laxfield_ctx-eco1,power_mw,105.761
+laxfield_ctx-eco1,setup_slack_ns,0.020209
+laxfield_ctx-eco1,synth_cells,62327
+laxfield_ctx-eco1,timed_endpoints,64470
+laxfield_ctx-eco1,wire_length_um,768705
