@@ -11,7 +11,9 @@ handed straight to the next packet of the same flow.
 
 The block is one flat level, ``laxfield_ctx``, in ASAP7 at 1.0 GHz, with
 ten SRAM macros. It was planned at about 50,000 standard cells and routes
-to 77,097 (see Cell budget). This note is the
+to 77,097 in release 1.0 (see Cell budget). Release 1.1 changes the NoC
+ports' flush handshake by an ECO on that routed level, which adds seven
+cells and removes three (see the NoC note, section Resets). This note is the
 specification of the implementation. The port-level behaviour is in the
 interface specification, and each group of units has a note of its own:
 

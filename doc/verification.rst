@@ -755,6 +755,73 @@ give every syndrome in every bank, and the clock gate check sees a gate
 pass an edge with its enable low. The two patches in ``tests/cases`` show
 both failing.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 changes the bench with the RTL, in the same patch
+(``eco/flush_pending.patch``), which ``make eco-bench`` applies to a copy
+in ``build/eco/src`` and runs as ``make bench`` does. The sections above
+describe the release 1.0 bench. The changes:
+
+* The flush request monitor of the probes now counts the core resets that
+  no clk_noc edge has seen requested by the time their reset completion is
+  taken, and the resets that start while the request is low and the
+  acknowledge is still high (window hits). A third probe checks that
+  ``core_flush`` is high in every clk_core cycle from a core reset until
+  the handshake is idle with no reset pending, modelling the pending state
+  from ``rst_core`` and the acknowledge. The probes read no signal that
+  release 1.0 lacks, so they build against its RTL too.
+* The 45 pairs of the flush window sweep stay as they were. With the
+  probes bound, ``core_reset`` prints ``FIGURE reset_flush_missed`` over
+  the whole run and fails if it is above 0, and fails if no second reset
+  hits the window.
+* ``core_reset`` adds a second reset 2 to 21 cycles after the first (one
+  edge long, and 20 edges long at every third spacing) and six bursts of
+  three resets, each with a packet held at its lane, a successor parked
+  behind it and a completion held on offer. Each must give exactly one
+  reset completion that reopens the stream in the next cycle, and no stale
+  restore or completion.
+* ``noc_reset`` adds 24 core resets, each met by a NoC reset of 1, 2 or 20
+  cycles whose synchronized reset rises at n0 to n0 + 7. The completion
+  held on offer must be dropped up to n1 + 1 and kept at n1 + 6, only the
+  reset completion may follow it, and the stream must reopen. The check
+  that an offered completion is not withdrawn now leaves out the two
+  clk_noc edges after a NoC reset's release, while the synchronized reset
+  is still high.
+* The bad input ``bench_request_two_cycles.patch`` no longer applies to
+  the release 1.1 RTL, and a port of it passes, because the pending reset
+  makes a longer request harmless. Four cases take its place:
+
+================================================  ===============================  ================  ======================================
+Case                                              Bad input                        Run               First failure
+================================================  ===============================  ================  ======================================
+``bench_eco1_flush_v1_0.patch``                   the release 1.0 NoC ports        ``core_reset``    3 core resets were left without a NoC
+                                                                                                     flush
+``bench_eco1_pending_no_request.patch``           the pending reset never raises   ``core_reset``    3 core resets were left without a NoC
+                                                  the request                                        flush
+``bench_eco1_core_flush_no_pending.patch``        ``core_flush`` without the       ``core_reset``    ``core_flush`` low with a core reset
+                                                  pending reset                                      pending
+``bench_eco1_head_stale_kept.patch``              the release 1.0 ``head_stale``   ``noc_reset``     descriptor stream still closed 20
+                                                  line                                               clk_noc cycles after the reset
+                                                                                                     completion, NoC reset of 2 cycles at
+                                                                                                     n0 + 4
+================================================  ===============================  ================  ======================================
+
+In ``make eco-checks`` at commit f63f9e3 all twelve runs passed in both
+simulators, in 14.5 s in the simulator and 3.5 s in Verilator, and the
+twelve bad inputs failed with their messages. ``core_reset`` took 44,842
+cycles (32,143 in release 1.0) and ``noc_reset`` 19,041. In the flush
+window sweep 22 of the 45 second resets hit the window and
+``reset_flush_missed`` was 0. On the release 1.0 RTL the same bench counts
+3 missed flushes, 2 of them in the sweep (fall phases 0.862 ns at offset 3
+and 0.362 ns at offset 1, as the table above gives) and 1 at a spacing of
+7 cycles in the close resets, and its ``core_flush`` probe fails from
+power-up, because release 1.0 drops ``core_flush`` during the second
+handshake of a long reset. The sign-off command's bench, without the
+probes, passed all twelve runs, with coverage of 100% of lines and 99.6% of
+branches and 28 of 30 and 20 of 20 mutants caught, the same two survivors
+as release 1.0.
+
 Not covered
 -----------
 
@@ -785,6 +852,8 @@ Not covered
   on RTL, because on a netlist it would shift the chains. The test clock
   part of ``idle_save`` otherwise runs capture, ``test_mode`` high and
   ``scan_en`` low.
+* The count of missed NoC flushes needs the probes, so the sign-off
+  command's runs cannot give it, and ``make eco-bench`` measures it.
 * Netlist runs are left to the sign-off command. The four-state simulator
   was also run from a random register state for ``latency`` and
   ``core_reset``, where the bench passed and RTL assertions fired at the

@@ -25,10 +25,14 @@ R11    7af3be9  testbench         -                 -         -         -       
 R12    c272bb6  whole sign-off    +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          SIGNOFF PASS from a new checkout, recorded
 R13    c29ad6e  bench check only  -                 -         -         -         -      -                -                  -               bench figures unchanged after the reset sweep
 R14    8af7e67  release run       +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          SIGNOFF PASS under --release; tagged v1.0
+R15    f63f9e3  ECO stage         -                 -         -         -         0      -                -                  43,811          7 cells added, 3 removed; equivalent
+R16    f63f9e3  sign-off x 2      +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          SIGNOFF PASS for 1.0 and 1.1, recorded
+R17    f63f9e3  DRC seeds         -                 -         -         -         0      -                -                  -               284 of 459 windows checked in 11 draws
 =====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
 ``r3_early_signoff.rst``, ``r4_placement.rst``, ``r5_clean_checkout.rst``,
 ``r6_first_route.rst``, ``r7_first_signoff.rst``, ``r8_frozen_outline.rst``,
 ``r9_timing_audit.rst``, ``r10_crossings.rst``, ``r11_testbench.rst``,
-``r12_signoff_pass.rst``, ``r13_bench_record.rst``, ``r14_release.rst``.
+``r12_signoff_pass.rst``, ``r13_bench_record.rst``, ``r14_release.rst``,
+``r15_eco1.rst``, ``r16_signoff_eco1.rst``, ``r17_drc_windows.rst``.
