@@ -162,9 +162,9 @@ handshake takes about 10 ``clk_core`` cycles, far less than the init
 engine's 256 cycles, so the reset completion never waits for it.
 
 **Core resets close together.** A core reset that comes while the core
-side still sees the acknowledge of an earlier request sets ``rst_core``'s
-usual request, but that request falls as soon as ``rst_core`` is low,
-because the old acknowledge is still seen. It can be a single
+side still sees the acknowledge of an earlier request raises the request
+as any core reset does, but that request falls as soon as ``rst_core`` is
+low, because the old acknowledge is still seen. It can be a single
 ``clk_core`` cycle long and fall between two ``clk_noc`` edges. The reset is
 therefore also kept in ``flush_pending``, a ``clk_core`` register that is
 set by ``rst_core`` while the acknowledge is seen and holds until the
