@@ -285,7 +285,7 @@ the project. F5 findings come from a review of release 1.0.
      - minor
      - The release record lists the three worst setup and hold paths of
        release 1.0 and of release 1.1, with what would be tried next.
-     - release 1.1 run record
+     - run R16, section Worst paths; run R18 finds the same slacks
    * - F5-3
      - The Makefile opened with a header comment, unlike the team's other
        files.
@@ -300,4 +300,4 @@ the project. F5 findings come from a review of release 1.0.
      - moderate
      - The README and the release record state each note and what covers
        it. Further DRC seeds were run and their windows counted.
-     - DRC seed runs in the release 1.1 run record
+     - README, What the sign-off leaves out; DRC seed runs in run R17

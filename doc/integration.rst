@@ -362,11 +362,12 @@ in fF.
   the constraints without their driving cells. Inputs have setup and hold
   arcs and outputs clock-to-output arcs against clk_core or clk_noc (func)
   or clk_scan (shift). The resets have setup arcs only.
-* The block's worst hold slack at FF is +9.8 ps (run R12), judged with
-  the block alone. A top that times the block flat, with its own tree
-  driving clk_core and clk_noc and its own cells beside the ports, can read
-  hold inside the block a few picoseconds worse; the top should check hold
-  in flat timing too and not take the block's figure as its margin.
+* The block's worst hold slack at FF is +9.8 ps (release 1.1, runs R16
+  and R18; the same in release 1.0), judged with the block alone. A top
+  that times the block flat, with its own tree driving clk_core and
+  clk_noc and its own cells beside the ports, can read hold inside the
+  block a few picoseconds worse; the top should check hold in flat
+  timing too and not take the block's figure as its margin.
 * The setup and hold arcs include the block's 5% derates and the
   clock-to-output arcs do not. The top must therefore derate the block's
   instance by 0.95 early and 1.05 late, like its own cells.
@@ -400,6 +401,7 @@ in fF.
 ``make views-cases`` spoils one view in each of the ways of
 ``tests/cases/views_*.py`` and passes only if the check fails on each.
 
-The views are written from the routed database that ``make layout``
-rebuilds from the committed files, the database that run R12 signed off.
-The README lists what is open.
+The views are written from the ECO database that ``make eco-layout``
+builds from the committed files on the release 1.0 database of ``make
+layout``, the database that runs R16 and R18 signed off. The README lists
+what is open.

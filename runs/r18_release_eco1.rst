@@ -90,6 +90,12 @@ sign-off command's drc and lvs checks held this run's GDS to its own
 database. The power and IR figures rest on the typical-only SRAM views
 and are estimates.
 
+Setup and hold slack by mode and corner equal run R16's for release 1.1
+to the tenth of a picosecond (func SS +20.2 ps setup, FF +9.8 ps hold;
+shift SS +544.1 ps setup), so the three worst setup and hold paths of
+release 1.0 and release 1.1 that run R16's record lists under Worst
+paths, with what would be tried next on each, stand for this release.
+
 What the sign-off command noted about its own coverage is as in run R16
 and the README's list: DRC on 92 of the die's 459 windows with 49,755
 markers in the 14 rules that stock blocks break too, LVS without device
