@@ -157,6 +157,32 @@ release: layout eco-layout eco-syn
 	$(MAKE) trunk-report || status=1; \
 	exit $$status
 
+# DRC ON FURTHER WINDOWS
+# The sign-off DRC check runs its deck on a draw of the die's windows. Each
+# seed of DRC_SEEDS runs the check on the ECO database with its own draw, in
+# a folder of its own, and the windows that all runs checked are counted and
+# mapped. DRC_DRAW_SEEDS are only screened for the windows that they draw.
+DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 31 32
+DRC_DRAW_SEEDS ?= $(shell seq 1 240)
+DRC_JOBS ?= 4
+DRC_OUT = build/signoff/drc
+
+.PHONY: drc-seeds drc-draws
+
+drc-seeds: layout eco-layout eco-source
+	mkdir -p $(DRC_OUT)
+	status=0; \
+	$(MAKE) -j $(DRC_JOBS) $(addprefix $(DRC_OUT)/seed,$(addsuffix .log,$(DRC_SEEDS))) || status=1; \
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(addprefix $(DRC_OUT)/seed,$(DRC_SEEDS)) --save $(DRC_OUT)/checked.json || status=1; \
+	exit $$status
+
+$(DRC_OUT)/seed%.log:
+	$(SIGNOFF) run $(ECO_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) -j 3 --out $(DRC_OUT)/seed$* > $@.part 2>&1; \
+	status=$$?; tail -n 2 $@.part; if [ $$status = 0 ]; then mv $@.part $@; fi; exit $$status
+
+drc-draws: layout eco-layout eco-source
+	scripts/drc_draw.sh $(ECO_CONFIG) build/signoff/drc_draw $(DRC_DRAW_SEEDS)
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
