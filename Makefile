@@ -161,9 +161,11 @@ release: layout eco-layout eco-syn
 # The sign-off DRC check runs its deck on a draw of the die's windows. Each
 # seed of DRC_SEEDS runs the check on the ECO database with its own draw, in
 # a folder of its own, and the windows that all runs checked are counted and
-# mapped. DRC_DRAW_SEEDS are only screened for the windows that they draw.
+# mapped. DRC_DRAW_SEEDS are only screened for the windows that they draw,
+# and how often each window was drawn is set against the logic cells and the
+# macro area that it holds.
 DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 31 32
-DRC_DRAW_SEEDS ?= $(shell seq 1 240)
+DRC_DRAW_SEEDS ?= default $(shell seq 1 240)
 DRC_JOBS ?= 4
 DRC_OUT = build/signoff/drc
 
@@ -182,6 +184,9 @@ $(DRC_OUT)/seed%.log:
 
 drc-draws: layout eco-layout eco-source
 	scripts/drc_draw.sh $(ECO_CONFIG) build/signoff/drc_draw $(DRC_DRAW_SEEDS)
+	$(or $(PYTHON_EXE),python3) scripts/drc_draw_weight.py --def $(ECO_LAYOUT_RESULTS)/6_final.def \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef) \
+	  --draws $(foreach seed,$(DRC_DRAW_SEEDS),build/signoff/drc_draw/seed$(seed).json)
 
 # CONTINUOUS INTEGRATION
 ci:
