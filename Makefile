@@ -164,7 +164,9 @@ release: layout eco-layout eco-syn
 # mapped. DRC_DRAW_SEEDS are only screened for the windows that they draw,
 # and how often each window was drawn is set against the logic cells and the
 # macro area that it holds.
-DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 31 32
+DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 31 32 \
+  33 13 66 160 81 198 174 190 93 83 80 113 199 192 185 171 169 44 29 240 228 208 11 82 \
+  70 61 27 236 232 213 202 137 97 9 87 78 77 74 72 68 54 48 47 231 46 26 25 238
 DRC_DRAW_SEEDS ?= default $(shell seq 1 240)
 DRC_JOBS ?= 4
 DRC_OUT = build/signoff/drc

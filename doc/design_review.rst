@@ -300,4 +300,5 @@ the project. F5 findings come from a review of release 1.0.
      - moderate
      - The README and the release record state each note and what covers
        it. Further DRC seeds were run and their windows counted.
-     - README, What the sign-off leaves out; DRC seed runs in run R17
+     - README, What the sign-off leaves out; DRC seed runs in runs R17
+       and R19

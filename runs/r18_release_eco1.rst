@@ -102,7 +102,8 @@ markers in the 14 rules that stock blocks break too, LVS without device
 extraction, 552 of 47,374 compare points of the rtl check on 20,000
 random cycles, equivalence and the rtl check in functional mode only, the
 shift mode not searched for crossings, and one set of RC rules for both
-corners. The README says what covers each of them.
+corners. The README says what covers each of them. Run R19 later ran the
+DRC check on further windows of this run's GDS.
 
 The hand-off views and their check, before the sign-off command:
 

@@ -29,6 +29,7 @@ R15    f63f9e3  ECO stage         -                 -         -         -       
 R16    f63f9e3  sign-off x 2      +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          SIGNOFF PASS for 1.0 and 1.1, recorded
 R17    f63f9e3  DRC seeds         -                 -         -         -         0      -                -                  -               284 of 459 windows checked in 11 draws
 R18    92c2906  release run       +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          1.1: SIGNOFF PASS under --release; tag v1.1
+R19    23ae99b  DRC seeds         -                 -         -         -         0      -                -                  -               429 of 459 windows checked; 241 draws screened
 =====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
@@ -37,4 +38,4 @@ Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
 ``r9_timing_audit.rst``, ``r10_crossings.rst``, ``r11_testbench.rst``,
 ``r12_signoff_pass.rst``, ``r13_bench_record.rst``, ``r14_release.rst``,
 ``r15_eco1.rst``, ``r16_signoff_eco1.rst``, ``r17_drc_windows.rst``,
-``r18_release_eco1.rst``.
+``r18_release_eco1.rst``, ``r19_drc_draws.rst``.
