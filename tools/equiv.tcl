@@ -1,4 +1,4 @@
-set options [dict create -checker eqcheck -reference gatesyn -netlist "" -work "" -depth 4 -stages "" -scan 0 -threads 4 -wall 3600 -top laxfield_ctx -clocks {clk_core clk_noc clk_scan}]
+set options [dict create -checker eqcheck -reference gatesyn -netlist "" -work "" -depth 4 -stages "" -scan 0 -threads 4 -wall 3600 -top laxfield_ctx -clocks {clk_core clk_noc clk_scan} -clock_gates {} -golden ""]
 set sources {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
     set word [lindex $argv $index]
@@ -11,11 +11,15 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
 set top [dict get $options -top]
 set scan [dict get $options -scan]
 set netlist [file normalize [dict get $options -netlist]]
+set golden [dict get $options -golden]
+if {$golden ne ""} { set golden [file normalize $golden] }
 set stages [dict get $options -stages]
 if {$stages ne ""} { set stages [file normalize $stages] }
-if {![file exists $netlist]} {
-    puts stderr "equiv: no netlist at $netlist"
-    exit 5
+foreach design [list $netlist $golden] {
+    if {$design ne "" && ![file exists $design]} {
+        puts stderr "equiv: no netlist at $design"
+        exit 5
+    }
 }
 
 # WORK FOLDER
@@ -51,33 +55,48 @@ foreach library [concat $libraries $macros] {
     lappend cells in/[file tail $copy]
 }
 
-# REFERENCE
-# With scan stitched, scan_out is driven only in the netlist, so it leaves both sides.
-set command [list [dict get $options -reference] ref --top $top -G FWD_DEPTH=[dict get $options -depth] --threads [dict get $options -threads]]
-foreach library [concat $libraries $macros] { lappend command --lib $library }
-if {$scan} { lappend command --remove-port scan_out }
-lappend command -o $inputs/reference.v --findings $inputs/reference.findings {*}$sources
-if {[catch {exec {*}$command 2>@stderr >@stdout}]} {
-    puts stderr "equiv: the reference could not be written"
-    exit 5
+# NETLIST COPIES
+# Physical cells have no function and no Liberty view, so they are dropped
+# from each copy. With scan, scan_out becomes an inner wire.
+proc copy_netlist {source copy scan} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);} $text {} text
+    if {$scan && [regexp -indices {module\s+\w+\s*\(([^;]*)\)\s*;} $text -> range]} {
+        set ports [lmap port [split [string range $text {*}$range] ,] { string trim $port }]
+        set ports [lsearch -all -inline -not -exact $ports scan_out]
+        set text [string replace $text {*}$range [join $ports ",\n    "]]
+        regsub -line {^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)} $text {\1wire\2} text
+    }
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
 }
 
-# NETLIST COPY
-# Physical cells have no function and no Liberty view, so they are dropped
-# from the copy. With scan, scan_out becomes an inner wire.
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);} $text {} text
-if {$scan && [regexp -indices {module\s+\w+\s*\(([^;]*)\)\s*;} $text -> range]} {
-    set ports [lmap port [split [string range $text {*}$range] ,] { string trim $port }]
-    set ports [lsearch -all -inline -not -exact $ports scan_out]
-    set text [string replace $text {*}$range [join $ports ",\n    "]]
-    regsub -line {^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)} $text {\1wire\2} text
+copy_netlist $netlist $inputs/netlist.v $scan
+
+# GOLDEN
+# A golden netlist is compared register by register, with the macros read
+# from their Liberty views on both sides. Otherwise the golden is a reference
+# of the RTL, and with scan stitched scan_out leaves it too, since only the
+# netlist drives it.
+if {$golden ne ""} {
+    copy_netlist $golden $inputs/golden.v $scan
+    set designs [list 'in/golden.v' 'in/netlist.v']
+    set mode strict
+} else {
+    set command [list [dict get $options -reference] ref --top $top -G FWD_DEPTH=[dict get $options -depth] --threads [dict get $options -threads]]
+    foreach library [concat $libraries $macros] { lappend command --lib $library }
+    if {$scan} { lappend command --remove-port scan_out }
+    lappend command -o $inputs/reference.v --findings $inputs/reference.findings {*}$sources
+    if {[catch {exec {*}$command 2>@stderr >@stdout}]} {
+        puts stderr "equiv: the reference could not be written"
+        exit 5
+    }
+    set designs [list "\['in/reference.v', 'in/reference.v.boxes'\]" "\['in/netlist.v', 'in/reference.v.boxes'\]"]
+    set mode replace
 }
-set channel [open $inputs/netlist.v w]
-puts -nonewline $channel $text
-close $channel
 
 # JOB
 set hints {}
@@ -88,17 +107,17 @@ if {$stages ne "" && [file isdirectory $stages]} {
 set quoted [lmap file $cells { format '%s' $file }]
 set job [open $work/job.yaml w]
 puts $job "input_paths:"
-puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-puts $job "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+foreach design $designs { puts $job "  - $design" }
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
-puts $job "mode: replace"
+puts $job "mode: $mode"
 puts $job "golden_x: free"
-puts $job "coarse_cells: true"
+if {$golden eq ""} { puts $job "coarse_cells: true" }
 puts $job "clock: \[[join [dict get $options -clocks] {, }]\]"
 puts $job "control_rule: off"
 if {$scan} { puts $job "constants: {scan_en: 0}" }
+if {[dict get $options -clock_gates] ne ""} { puts $job "clock_gates: [dict get $options -clock_gates]" }
 if {$hints ne ""} { puts $job "hints: $hints" }
 puts $job "threads: [dict get $options -threads]"
 puts $job "budget_wall_s: [dict get $options -wall]"

@@ -1,4 +1,4 @@
-set options [dict create -out build/syn/depth4 -depth 4 -top laxfield_ctx -sdc constraints/laxfield_ctx.sdc -threads 4 -keep {}]
+set options [dict create -out build/syn/depth4 -depth 4 -top laxfield_ctx -sdc constraints/laxfield_ctx.sdc -threads 4 -keep {} -clock_gate {} -clock_gate_bits {}]
 set sources {}
 for {set index 0} {$index < [llength $argv]} {incr index} {
     set word [lindex $argv $index]
@@ -28,7 +28,8 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # DFFHQx4 has no scan twin, and the asynchronous flop and the latches have no
 # place in a design with synchronous resets. Scan flops are swapped in by the
-# layout flow. The instantiated clock gates stay, and no others are inferred.
+# layout flow. The instantiated clock gates stay, and others are inferred
+# only where a gate cell is named below.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQNx1* DHL* DLL*}
 
 # REGISTERS
@@ -37,6 +38,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQNx1* DHL* DLL*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# LOCAL CLOCK GATES
+# With a gate cell named, registers that share an enable get a gate of that
+# cell in place of their hold multiplexers. The test enable pins are joined
+# to scan_en by the layout flow when it swaps in the scan flops.
+set clock_gate [dict get $options -clock_gate]
+if {$clock_gate ne ""} {
+    set gate_options [list -cells $clock_gate]
+    lassign [split [dict get $options -clock_gate_bits] :] least most
+    if {$least ne ""} { lappend gate_options -min_bits $least }
+    if {$most ne ""} { lappend gate_options -max_bits $most }
+    set_clock_gating {*}$gate_options
+}
 
 # UNITS
 # A count by unit keeps the named modules as levels of their own. That
@@ -54,6 +68,12 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 file delete -force $out/stages
 synthesize -stages $out/stages
 write_netlist $out/$top.v
+
+# The equivalence check of a gated netlist needs the gates' hints beside the stages.
+file delete -force $out/hints
+if {$clock_gate ne ""} {
+    write_hints $out/hints
+}
 
 # REPORTS
 report_results > $out/results.txt

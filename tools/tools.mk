@@ -5,7 +5,10 @@ SYN_DIR ?= build/syn
 FWD_DEPTH ?= 4
 RTL_FILES ?= rtl/ctx_pkg.sv $(filter-out rtl/ctx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYN_SDC ?= constraints/laxfield_ctx.sdc
-SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl -threads $(SYNTH_THREADS) -sdc $(SYN_SDC)
+SYNTH_GATE_CELL ?=
+SYNTH_GATE_BITS ?=
+SYNTH_GATING = $(if $(SYNTH_GATE_CELL),-clock_gate $(SYNTH_GATE_CELL) -clock_gate_bits "$(SYNTH_GATE_BITS)")
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl -threads $(SYNTH_THREADS) -sdc $(SYN_SDC) $(SYNTH_GATING)
 
 # The flow reads this netlist in place of its own synthesis.
 SYNTH_NETLIST = $(SYN_DIR)/laxfield_ctx.v
@@ -39,13 +42,18 @@ sim_random_start = --two-state=random:$(1) --two-state-module $(2) --two-state-n
 EQUIV_EXE ?= eqcheck
 EQUIV_THREADS ?= 4
 EQUIV_CMD = tclsh tools/equiv.tcl -threads $(EQUIV_THREADS) -checker $(EQUIV_EXE) -reference $(SYNTH_EXE)
+
+# A netlist with inferred clock gates is proved with each library gate read
+# as the enable that it stands for.
+EQUIV_GATED = -clock_gates as_enables
 FLOW_NETLIST ?= build/flow/results/asap7/laxfield_ctx/base/3_3_place_gp.v
 
 # SYNTHESIS RULES
 # Synthesis is redone when the content of the RTL, the constraints or the
 # script changes, and the flow's copy is replaced only when the netlist differs.
 $(SYN_DIR)/stamps/SYN.inputs: FORCE
-	@scripts/content_stamp.sh $@ $(RTL_FILES) $(SYN_SDC) tools/synth.tcl --text "threads $(SYNTH_THREADS)" --text "tool $(SYNTH_EXE)"
+	@scripts/content_stamp.sh $@ $(RTL_FILES) $(SYN_SDC) tools/synth.tcl --text "threads $(SYNTH_THREADS)" --text "tool $(SYNTH_EXE)" \
+	  $(if $(SYNTH_GATING),--text 'gating $(SYNTH_GATING)')
 
 $(SYN_DIR)/depth%/laxfield_ctx.v: $(SYN_DIR)/stamps/SYN.inputs
 	mkdir -p $(SYN_DIR)
