@@ -365,6 +365,24 @@ entries (four open packets for each of eight lanes, and one for each
 buffer entry) and updates in the same cycle, as the architecture requires,
 and each entry keeps its flow, tag, length and buffer state in flops. The two FIFOs are 16 words of 64 bits in flops.
 
+Release 1.2
+-----------
+
+Release 1.2 is the function of release 1.1 with the same pins, pin order,
+outline, reserved M7 tracks and supply pins, laid out anew for less power
+and area. Every target above holds for it and is measured on its own
+database, and it adds the targets below. The release 1.2 power and area
+plan derives them and gives the levers that meet them.
+
+==================================  ======================
+Figure                              Release 1.2 target
+==================================  ======================
+Power on the workload (typical)     at most 78.0 mW
+Standard cell area                  at most 11,832 um2
+Leakage (typical)                   at most 1.3113 mW
+Routed standard cells               at most 72,000
+==================================  ======================
+
 Open points
 -----------
 
