@@ -67,16 +67,18 @@ ECO_LAYOUT_RESULTS = $(abspath $(ROUTED_DIR))/results/asap7/laxfield_ctx/eco1
 $(ECO_DIR)/stamps/SOURCE.inputs: FORCE
 	@$(CONTENT_STAMP) $@ $(ECO_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/* models/*.v tests/cases/* tests/*/*.sv))
 
+# A patched copy: the sources are copied to $(1), the patches $(2) applied in
+# order, and the design file written again to $(3).
+patched_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb models tests design.json $(1)/ && \
+  $(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(1) < $(patch) && ) \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  d["files"] = [sys.argv[2] + f for f in d["files"]]; d["inc"] = [sys.argv[2] + f for f in d["inc"]]; \
+  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [sys.argv[2] + f for f in d["bench"]["inc"]]; \
+  d["model"] = sys.argv[2] + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+  $(1)/design.json $(1)/ $(3)
+
 $(ECO_DESIGN): $(ECO_DIR)/stamps/SOURCE.inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb models tests design.json $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [sys.argv[2] + f for f in d["files"]]; d["inc"] = [sys.argv[2] + f for f in d["inc"]]; \
-	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [sys.argv[2] + f for f in d["bench"]["inc"]]; \
-	  d["model"] = sys.argv[2] + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_SRC)/design.json $(ECO_SRC)/ $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCH),$@)
 
 eco-source: $(ECO_DESIGN)
 
@@ -100,29 +102,170 @@ eco-function: $(ECO_DESIGN)
 eco-early: eco-syn
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/laxfield_ctx.v -j $(SIGNOFF_CORES) --out build/signoff/eco_early
 
-# SIGN-OFF OF BOTH RELEASES
-# The v1.1 hand-off views are written from the ECO database and checked.
-# The sign-off command then runs on the v1.0 and the ECO configuration side
-# by side, and the project's own checks follow on both databases. Each step
-# runs whatever an earlier one gave, and any failure fails the target.
-# SIGNOFF_FLAGS applies to both runs, ECO_SIGNOFF_FLAGS to the ECO run alone
-# (--record there writes the ECO's figures to runs/signoff.csv).
+# RELEASE 1.2
+# Release 1.2 is a new layout of the release 1.1 sources, from synthesis on,
+# in a flow variant of its own with the same outline, pins and grid. A
+# second patch, applied after the 1.1 patch, gates each SRAM clock by the
+# macro's enable. Synthesis puts a clock gate in place of the hold
+# multiplexers of each register group with a common enable.
+LP_DIR = build/lp
+LP_SRC = $(LP_DIR)/src
+LP_PATCH = eco/macro_clock_gates.patch
+LP_DESIGN = $(LP_DIR)/design.json
+LP_RTL = $(LP_SRC)/rtl/ctx_pkg.sv $(filter-out $(LP_SRC)/rtl/ctx_pkg.sv,$(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*.sv))))
+LP_SYN_DIR = $(LP_DIR)/syn
+LP_LAYOUT_DIR = $(LP_DIR)/layout
+LP_VARIANT = lp
+LP_LAYOUT_CONFIG = flow/config_lp.mk
+LP_CONFIG = signoff/laxfield_ctx_lp.toml
+LP_GATE_CELL = ICGx5_ASAP7_75t_L
+LP_GATE_BITS = 4:8
+LP_LAYOUT_RESULTS = $(abspath $(LP_LAYOUT_DIR))/results/asap7/laxfield_ctx/$(LP_VARIANT)
+LP_MAKE = $(MAKE) --no-print-directory SYN_DIR=$(LP_SYN_DIR) RTL_FILES="$(LP_RTL)" \
+  SYNTH_GATE_CELL=$(LP_GATE_CELL) SYNTH_GATE_BITS=$(LP_GATE_BITS) \
+  LAYOUT_DIR=$(LP_LAYOUT_DIR) LAYOUT_VARIANT=$(LP_VARIANT) LAYOUT_CONFIG=$(LP_LAYOUT_CONFIG) LAYOUT_CORES=8 \
+  LAYOUT_PLACE_INPUTS="flow/pins_frozen.tcl $(ROUTED_DIR)/results/asap7/laxfield_ctx/eco1/6_final.def"
+
+.PHONY: lp-source lp-syn lp-layout lp-bench lp-function lp-equiv lp-checks lp-checks-cases
+
+$(LP_DIR)/stamps/SOURCE.inputs: FORCE
+	@$(CONTENT_STAMP) $@ $(ECO_PATCH) $(LP_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/* models/*.v tests/cases/* tests/*/*.sv))
+
+$(LP_DESIGN): $(LP_DIR)/stamps/SOURCE.inputs
+	$(call patched_copy,$(LP_SRC),$(ECO_PATCH) $(LP_PATCH),$@)
+
+lp-source: $(LP_DESIGN)
+
+lp-syn: $(LP_DESIGN)
+	$(LP_MAKE) syn
+
+# The pins are taken from the release 1.1 database, which is built first.
+lp-layout: lp-syn eco-layout
+	$(LP_MAKE) place gds layout-picture overview-picture route-check
+
+lp-bench: $(LP_DESIGN)
+	status=0; \
+	BENCH_SIM="$(SIM_BENCH_CMD)" $(LP_SRC)/tb/run_all.sh simulator || status=1; \
+	$(LP_SRC)/tb/run_all.sh verilator || status=1; \
+	exit $$status
+
+lp-function: $(LP_DESIGN)
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/lp_function
+
+# The routed netlist against the patched RTL, in three proofs with scan held
+# off: the patched RTL against its synthesis without inferred gates, that
+# netlist against the gated synthesis with each inferred gate read as the
+# enable it stands for, and the gated synthesis against the routed netlist
+# with every gate compared as a cell. tools/README.rst gives the reasons.
+LP_PLAIN_DIR = $(LP_SYN_DIR)/plain
+
+.PHONY: lp-syn-plain
+lp-syn-plain: $(LP_DESIGN)
+	$(MAKE) --no-print-directory SYN_DIR=$(LP_PLAIN_DIR) RTL_FILES="$(LP_RTL)" syn
+
+lp-equiv: lp-syn lp-syn-plain
+	status=0; \
+	$(EQUIV_CMD) -netlist $(LP_PLAIN_DIR)/laxfield_ctx.v -work $(LP_SYN_DIR)/equiv_lp_rtl -depth $(FWD_DEPTH) \
+	  -stages $(LP_PLAIN_DIR)/depth$(FWD_DEPTH)/stages $(LP_RTL) || status=1; \
+	$(EQUIV_CMD) $(EQUIV_GATED) -golden $(LP_PLAIN_DIR)/laxfield_ctx.v -netlist $(LP_SYN_DIR)/laxfield_ctx.v \
+	  -work $(LP_SYN_DIR)/equiv_lp_gates -stages $(LP_SYN_DIR)/depth$(FWD_DEPTH)/hints || status=1; \
+	$(EQUIV_CMD) -golden $(LP_SYN_DIR)/laxfield_ctx.v -netlist $(LP_LAYOUT_RESULTS)/6_final.v \
+	  -work $(LP_SYN_DIR)/equiv_lp_layout -scan 1 || status=1; \
+	exit $$status
+
+# Bad inputs of the proof: copies with one gate's enable tied high or
+# inverted, an inferred gate (the first that synthesis named) and the gate
+# of one SRAM. Each copy must end in exit 1, a point that differs; no
+# answer (exit 2) or a pass fails the target.
+LP_CASES_DIR = $(LP_SYN_DIR)/equiv_cases
+LP_INFERRED_GATE = clockgate$$_1
+LP_SRAM_GATE = g_bank[1].u_bank.g_macro[1].u_sram.u_clock_gate.u_icg
+lp_equiv_case = python3 scripts/equiv_case.py $(2) $(LP_CASES_DIR)/$(1).v '$(3)' $(4) && \
+  { $(EQUIV_CMD) $(5) -netlist $(LP_CASES_DIR)/$(1).v -work $(LP_CASES_DIR)/$(1) > $(LP_CASES_DIR)/$(1).log 2>&1; \
+  code=$$?; echo "$(1): exit $$code"; test $$code -eq 1; } || status=1;
+
+.PHONY: lp-equiv-cases
+lp-equiv-cases: lp-syn lp-syn-plain
+	rm -rf $(LP_CASES_DIR) && mkdir -p $(LP_CASES_DIR)
+	status=0; \
+	$(call lp_equiv_case,synthesis_gate_high,$(LP_SYN_DIR)/laxfield_ctx.v,$(LP_INFERRED_GATE),high,$(EQUIV_GATED) -golden $(LP_PLAIN_DIR)/laxfield_ctx.v -stages $(LP_SYN_DIR)/depth$(FWD_DEPTH)/hints) \
+	$(call lp_equiv_case,synthesis_gate_inverted,$(LP_SYN_DIR)/laxfield_ctx.v,$(LP_INFERRED_GATE),invert,$(EQUIV_GATED) -golden $(LP_PLAIN_DIR)/laxfield_ctx.v -stages $(LP_SYN_DIR)/depth$(FWD_DEPTH)/hints) \
+	$(call lp_equiv_case,routed_gate_high,$(LP_LAYOUT_RESULTS)/6_final.v,$(LP_INFERRED_GATE),high,-golden $(LP_SYN_DIR)/laxfield_ctx.v -scan 1) \
+	$(call lp_equiv_case,routed_gate_inverted,$(LP_LAYOUT_RESULTS)/6_final.v,$(LP_INFERRED_GATE),invert,-golden $(LP_SYN_DIR)/laxfield_ctx.v -scan 1) \
+	$(call lp_equiv_case,routed_sram_gate_high,$(LP_LAYOUT_RESULTS)/6_final.v,$(LP_SRAM_GATE),high,-golden $(LP_SYN_DIR)/laxfield_ctx.v -scan 1) \
+	exit $$status
+
+# The project's checks on the release 1.2 database, its equivalence proof
+# and the patched bench with its probes.
+LP_CHECKS = $(MAKE) --no-print-directory CHECKS_LAYOUT_DIR=$(LP_LAYOUT_DIR) CHECKS_VARIANT=$(LP_VARIANT) \
+  CHECKS_DESIGN=$(LP_DESIGN) CHECKS_DIR=$(LP_DIR)/checks FLOORPLAN_DEF=$(LP_LAYOUT_RESULTS)/2_floorplan.def
+
+# Each bad input of the project's checks, on the release 1.2 database.
+lp-checks-cases:
+	$(LP_CHECKS) checks-cases checks-case-gates
+
+lp-checks:
+	status=0; \
+	$(LP_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory lp-equiv || status=1; \
+	$(MAKE) --no-print-directory lp-bench || status=1; \
+	exit $$status
+
+# ANALYSIS OF RELEASE 1.1
+# Cells by kind and unit, threshold voltages, slack and leakage of the ECO
+# database; the register enables over the workload; and the SRAM input and
+# read timing, each corner in a session of its own. The power figures
+# come from the sign-off command's power check.
+ANALYSIS_DIR = build/analysis
+SRAM_HOLD = LEF_FILES="$(LAYOUT_LEFS)" ROUTED_DEF=$(ECO_LAYOUT_RESULTS)/6_final.def ROUTED_SPEF=$(ECO_LAYOUT_RESULTS)/6_final.spef \
+  OUT_DIR=$(ANALYSIS_DIR)/sram_hold/eco1 $(LAYOUT_VIEWER) -no_splash -threads 1 -exit scripts/analysis/sram_hold.tcl
+
+.PHONY: analysis analysis-power
+
+analysis: layout eco-layout eco-source
+	mkdir -p $(ANALYSIS_DIR)/sram_hold/eco1
+	python3 scripts/analysis/cell_census.py --results $(ECO_LAYOUT_RESULTS) --out $(ANALYSIS_DIR)/cells
+	python3 scripts/analysis/enable_duty.py --design $(ECO_DESIGN) --netlist $(ECO_LAYOUT_RESULTS)/6_final.v \
+	  --out $(ANALYSIS_DIR)/enables
+	LIB_FILES="$(call corner_libs,SS)" CORNER=SS $(SRAM_HOLD) > $(ANALYSIS_DIR)/sram_hold/eco1/session_SS.log 2>&1
+	LIB_FILES="$(call corner_libs,FF)" CORNER=FF $(SRAM_HOLD) > $(ANALYSIS_DIR)/sram_hold/eco1/session_FF.log 2>&1
+	python3 scripts/analysis/sram_hold.py $(ANALYSIS_DIR)/sram_hold/eco1
+
+analysis-power: layout eco-layout eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only power -j $(SIGNOFF_CORES) --out build/signoff/eco1_power
+
+# SIGN-OFF OF RELEASES 1.2 AND 1.1
+# The hand-off views of release 1.2 are written from its database and
+# checked, its LEF against release 1.1's. The sign-off command then runs on
+# the release 1.2 and 1.1 configurations side by side, and the project's own
+# checks follow on both databases. Each step runs whatever an earlier one
+# gave, and any failure fails the target. SIGNOFF_FLAGS applies to both
+# runs, LP_SIGNOFF_FLAGS to the release 1.2 run alone (--record there writes
+# its figures to runs/signoff.csv). Release 1.0's configuration runs under
+# make signoff-base.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
+LP_SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/laxfield_ctx
 ECO_SIGNOFF_OUT ?= build/signoff/laxfield_ctx-eco1
+LP_SIGNOFF_OUT ?= build/signoff/laxfield_ctx-lp
 ECO_CHECKS = $(MAKE) --no-print-directory CHECKS_LAYOUT_DIR=$(ROUTED_DIR) CHECKS_VARIANT=eco1 \
   CHECKS_DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_DIR)/checks CHECKS_SCAN_REPORT=$(ECO_SCAN_REPORT)
 
-.PHONY: signoff-base signoff-eco eco-checks
+.PHONY: signoff-base signoff-eco signoff-lp eco-checks
 
-signoff-base:
+signoff-base: layout
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	  > $(SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status
 
 signoff-eco:
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
 	  > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(ECO_SIGNOFF_OUT).log; exit $$status
+
+signoff-lp:
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(LP_SIGNOFF_FLAGS) --out $(LP_SIGNOFF_OUT) \
+	  > $(LP_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(LP_SIGNOFF_OUT).log; exit $$status
 
 # The project's checks on the ECO database, its equivalence proof against
 # the patched RTL, and the patched bench with its probes.
@@ -133,27 +276,27 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-bench || status=1; \
 	exit $$status
 
-signoff: layout eco-layout eco-syn
-	mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+signoff: layout eco-layout eco-syn lp-layout
+	mkdir -p $(dir $(LP_SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
-	$(MAKE) -j 2 --output-sync=target signoff-base signoff-eco || status=1; \
-	$(MAKE) CHECKS_LAYOUT_DIR=$(ROUTED_DIR) checks || status=1; \
+	$(MAKE) -j 2 --output-sync=target signoff-lp signoff-eco || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) trunk-report || status=1; \
 	exit $$status
 
-# The ECO configuration under the sign-off command's release bars (every
-# check, nothing open, figures within 2% of runs/signoff.csv), with its
-# views and its own checks, in a folder of its own.
-release: layout eco-layout eco-syn
+# Release 1.2 under the sign-off command's release bars (every check,
+# nothing open, figures within 2% of runs/signoff.csv), with its views and
+# its own checks, in a folder of its own.
+release: layout eco-layout lp-layout
 	mkdir -p build/signoff
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) views-check || status=1; \
-	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release ECO_SIGNOFF_OUT=build/signoff/release || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) signoff-lp SIGNOFF_FLAGS=--release LP_SIGNOFF_OUT=build/signoff/release || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	$(MAKE) trunk-report || status=1; \
 	exit $$status
 
@@ -166,12 +309,15 @@ release: layout eco-layout eco-syn
 # macro area that it holds.
 DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 31 32 \
   33 13 66 160 81 198 174 190 93 83 80 113 199 192 185 171 169 44 29 240 228 208 11 82 \
-  70 61 27 236 232 213 202 137 97 9 87 78 77 74 72 68 54 48 47 231 46 26 25 238
+  70 61 27 236 232 213 202 137 97 9 87 78 77 74 72 68 54 48 47 231 46 26 25 238 \
+  23 210 178 176 163 153
 DRC_DRAW_SEEDS ?= default $(shell seq 1 240)
 DRC_JOBS ?= 4
-DRC_OUT = build/signoff/drc
+DRC_CORES ?= 3
+DRC_CONFIG ?= $(ECO_CONFIG)
+DRC_OUT ?= build/signoff/drc
 
-.PHONY: drc-seeds drc-draws
+.PHONY: drc-seeds drc-draws drc-wiring
 
 drc-seeds: layout eco-layout eco-source
 	mkdir -p $(DRC_OUT)
@@ -181,14 +327,26 @@ drc-seeds: layout eco-layout eco-source
 	exit $$status
 
 $(DRC_OUT)/seed%.log:
-	$(SIGNOFF) run $(ECO_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) -j 3 --out $(DRC_OUT)/seed$* > $@.part 2>&1; \
+	$(SIGNOFF) run $(DRC_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) -j $(DRC_CORES) --out $(DRC_OUT)/seed$* > $@.part 2>&1; \
 	status=$$?; tail -n 2 $@.part; if [ $$status = 0 ]; then mv $@.part $@; fi; exit $$status
+
+# The same seeds on the release 1.2 GDS, in a folder of their own.
+.PHONY: lp-drc-seeds
+lp-drc-seeds: layout eco-layout lp-layout
+	$(MAKE) --no-print-directory drc-seeds DRC_CONFIG=$(LP_CONFIG) DRC_OUT=build/signoff/lp_drc
 
 drc-draws: layout eco-layout eco-source
 	scripts/drc_draw.sh $(ECO_CONFIG) build/signoff/drc_draw $(DRC_DRAW_SEEDS)
 	$(or $(PYTHON_EXE),python3) scripts/drc_draw_weight.py --def $(ECO_LAYOUT_RESULTS)/6_final.def \
 	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef) \
 	  --draws $(foreach seed,$(DRC_DRAW_SEEDS),build/signoff/drc_draw/seed$(seed).json)
+
+# The wiring in the windows that no draw reaches and that no run checked,
+# from the draws of make drc-draws and the runs of make drc-seeds.
+drc-wiring: layout eco-layout
+	$(or $(PYTHON_EXE),python3) scripts/drc_wiring.py --def $(ECO_LAYOUT_RESULTS)/6_final.def --lef $(LAYOUT_LEFS) \
+	  --draws $(foreach seed,$(DRC_DRAW_SEEDS),build/signoff/drc_draw/seed$(seed).json) \
+	  --checked $(DRC_OUT)/checked.json --out build/signoff/drc_wiring
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,3 +1,32 @@
+# The regional gates are the cells of the clock gate wrapper with no gate
+# above them. The wrapper's gates at the SRAM clocks sit below a regional
+# gate, and the gates that synthesis infers clock single register groups.
+proc is_regional_gate {inst} {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || ![string match *u_icg [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+      return 0
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
 # Early and late arrival of a rising clock edge at a pin.
 proc clock_arrival {pin corner {clock clk_core}} {
   with_output_to_variable text [list report_arrival -scene $corner [get_pins $pin]]
@@ -46,7 +75,7 @@ proc write_clock_figures {path {tree_built 1}} {
   foreach corner [expr {$tree_built ? {slow fast} : {}}] {
     set arrivals {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      if {[is_regional_gate $inst]} {
         lassign [clock_arrival [$inst getName]/GCLK $corner] early late
         lappend arrivals [expr {$corner eq "slow" ? $late : $early}]
         puts $report [format "gate  %-4s %-32s %7.1f ps" $corner [$inst getName] [lindex $arrivals end]]

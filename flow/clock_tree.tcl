@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] clock_figures.tcl]
 
 # TREE WALK
 # Register clock pins below a net, through the buffers and inverters of
-# the tree. Each entry is the pin and the net that drives it.
+# the tree and the gates that synthesis inferred. Each entry is the pin
+# and the net that drives it.
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -15,7 +16,11 @@ proc tree_sinks {net} {
       }
       set inst [$iterm getInst]
       set output [$inst findITerm Y]
-      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || $output eq "NULL"} {
+      if {[$inst findITerm GCLK] ne "NULL" && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {[[$inst getMaster] isBlock] || ([$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL")
+          || $output eq "NULL"} {
         lappend sinks [list $iterm $net]
       } elseif {[$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
@@ -48,7 +53,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # level above the leaf buffer that clocks the nearest flop of its region.
 # It starts early and is brought into line with the flops by the region
 # balance below. A 25 fF macro pin on a shared leaf net would delay that
-# leaf's flops instead.
+# leaf's flops instead. A macro clock that has a gate of its own is hung
+# the same way at the gate, which moves beside the macro's clock pin.
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net
@@ -57,11 +63,31 @@ foreach entry $::macro_clock_pins {
 set macro_buffers {}
 dict for {key iterms} $macro_pins {
   lassign $key macro gated_net
-  lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
+  set macro_gate NULL
+  set macro_pin [lindex $iterms 0]
+  if {[$macro findITerm GCLK] ne "NULL"} {
+    set macro_gate $macro
+    foreach iterm [[[$macro_gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin $iterm
+      }
+    }
+    set macro [$macro_pin getInst]
+  }
+  lassign [iterm_centre $macro_pin] pin_x pin_y
   set nearest ""
   foreach sink [tree_sinks $gated_net] {
     lassign $sink flop_pin leaf_net
     if {[[[$flop_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    # The macro hangs above a buffer leaf, never below a register group gate.
+    set leaf_driver [driver_of $leaf_net]
+    if {[$leaf_driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set above [[$leaf_driver findITerm A] getNet]
+    if {$above ne $gated_net && [[driver_of $above] findITerm A] eq "NULL"} {
       continue
     }
     lassign [iterm_centre $flop_pin] x y
@@ -75,15 +101,33 @@ dict for {key iterms} $macro_pins {
   if {$parent ne $gated_net} {
     set parent [[[driver_of $parent] findITerm A] getNet]
   }
-  # Buffer and net take different names, or the netlist declares one name twice.
-  set index [llength $macro_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] "clk_macro_buffer_$index"]
-  set net [odb::dbNet_create $block "clk_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
+
+  # An SRAM gate adds more delay than the buffer it stands for, so where
+  # the variant sets MACRO_GATE_LEVELS it hangs that many levels higher.
+  if {$macro_gate ne "NULL" && [info exists ::env(MACRO_GATE_LEVELS)]} {
+    for {set level 0} {$level < $::env(MACRO_GATE_LEVELS) && $parent ne $gated_net} {incr level} {
+      set above [driver_of $parent]
+      if {[$above findITerm A] eq "NULL"} {
+        break
+      }
+      set parent [[$above findITerm A] getNet]
+    }
+  }
+  if {$macro_gate ne "NULL"} {
+    replace_cell [get_cells [$macro_gate getName]] [get_lib_cells */$::env(CLOCK_GATE_CELL)]
+    set buffer $macro_gate
+    [$buffer findITerm CLK] connect $parent
+  } else {
+    # Buffer and net take different names, or the netlist declares one name twice.
+    set index [llength $macro_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] "clk_macro_buffer_$index"]
+    set net [odb::dbNet_create $block "clk_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
   }
   set side [expr {$pin_x > [[$macro getBBox] xCenter] ? 1 : -1}]
   $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu) - [[$buffer getMaster] getWidth] / 2}] $pin_y
@@ -91,7 +135,7 @@ dict for {key iterms} $macro_pins {
   lappend macro_buffers $buffer
 }
 global_connect
-puts "Clock tree: [llength $macro_buffers] macro clock buffers"
+puts "Clock tree: [llength $macro_buffers] macro clock buffers and gates"
 
 # REGION BALANCE
 # The trees of the five gates and of the ungated branch come out with
@@ -119,12 +163,15 @@ set roots {}
 foreach name $::clock_tree_roots {
   lappend roots [driver_of [$block findNet $name]]
 }
-set roots [concat $roots $macro_buffers]
 set latency [dict create]
-foreach driver $roots {
+foreach driver [concat $roots $macro_buffers] {
   dict set latency $driver [region_latency [[$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet] slow clk_core]
 }
-set target [tcl::mathfunc::max {*}[dict values $latency]]
+
+# The latest region sets the target. A macro clock that comes out later
+# still is left as it is, since delay can't make it earlier.
+set target [tcl::mathfunc::max {*}[lmap driver $roots {dict get $latency $driver}]]
+set roots [concat $roots $macro_buffers]
 
 # The clk_noc tree is brought to the same latency. In shift mode clk_scan
 # clocks both domains, and the paths between them then need their trees
@@ -136,18 +183,37 @@ set clock_of [dict create $noc_select clk_noc]
 foreach driver $roots {
   unset_dont_touch [get_cells [$driver getName]]
 }
+
+# Where the variant sets MACRO_CLOCK_ADVANCE, the macro clocks aim that
+# much ahead of the registers, which gives the macros' 50 ps hold time at
+# FF from their own clock instead of from hold buffers on their inputs.
+# Their latency is then read again after their region's delay buffers went
+# in. Release 1.0's layout read every latency once, before any delay, and
+# its database is kept as built.
+set advance [expr {[info exists ::env(MACRO_CLOCK_ADVANCE)] ? $::env(MACRO_CLOCK_ADVANCE) : 0}]
+
+# The balance matches mean latencies, and a delayed region keeps its own
+# spread, so its latest sinks stand out past the latest region's mean.
+# Where the variant sets REGION_BALANCE_MARGIN, the other regions aim that
+# much under the target.
+set region_margin [expr {[info exists ::env(REGION_BALANCE_MARGIN)] ? $::env(REGION_BALANCE_MARGIN) : 0}]
 set delay_count 0
 set delay_buffers {}
 foreach driver $roots {
   set output [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
+  set aim [expr {$driver in $macro_buffers ? $target - $advance : $target - $region_margin}]
   set before [dict get $latency $driver]
+  if {$driver in $macro_buffers && [info exists ::env(MACRO_CLOCK_ADVANCE)]} {
+    set before [region_latency [$output getNet] slow clk_core]
+  }
   set now $before
   lassign [$driver getLocation] x y
   set added 0
-  while {$added < 12 && $now < $target} {
+  while {$added < 12 && $now < $aim} {
     set location [list [expr {double($x) / $dbu}] [expr {double($y + $row_height * (2 + $added % 4)) / $dbu}]]
     if {$driver in $macro_buffers} {
-      set buffer [insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+      set clock_input [expr {[$driver findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
+      set buffer [insert_buffer -load_pins [get_pins [$driver getName]/$clock_input] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
         -location $location -buffer_name clk_delay_buffer -net_name clk_delay]
     } else {
       set buffer [insert_buffer -net [get_nets [[$output getNet] getName]] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
@@ -158,7 +224,7 @@ foreach driver $roots {
     set later [region_latency [$output getNet] slow [expr {[dict exists $clock_of $driver] ? "clk_noc" : "clk_core"}]]
 
     # A buffer that overshoots by more than the gap it closes comes out again.
-    if {$later - $target > $target - $now} {
+    if {$later - $aim > $aim - $now} {
       set input [[$buffer findITerm A] getNet]
       set loads [[$buffer findITerm Y] getNet]
       foreach iterm [$loads getITerms] {
@@ -177,7 +243,7 @@ foreach driver $roots {
     incr delay_count
   }
   puts [format "Clock tree: %s from %.1f to %.1f ps against %.1f ps, %d delay buffers" \
-    [$driver getName] $before $now $target $added]
+    [$driver getName] $before $now $aim $added]
 }
 foreach name [concat [lmap driver $roots {$driver getName}] $delay_buffers] {
   set_dont_touch [get_cells $name]
@@ -246,6 +312,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  source [file join [file dirname [info script]] input_hold.tcl]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

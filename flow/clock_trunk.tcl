@@ -11,6 +11,8 @@
 set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] clock_figures.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -45,7 +47,7 @@ proc place_at {inst x y} {
 # REGIONAL GATES
 set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+  if {[is_regional_gate $inst]} {
     lappend gates $inst
   }
 }
@@ -192,10 +194,39 @@ foreach gate $gates {
 }
 puts "Clock trunk: $moved enable cells moved beside their gates"
 
+# REGISTER GROUP GATES
+# A gate that synthesis inferred drives its group's flops directly, and
+# placement spreads the flops by their data. Each such gate moves to the
+# middle of its flops, which halves its longest wire and keeps the clock
+# slew at the flops within the kit's limit.
+set centred 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [string match *u_icg [$inst getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    place_at $inst [expr {$x / $loads}] [expr {$y / $loads}]
+    incr centred
+  }
+}
+puts "Clock trunk: $centred register group gates moved to the middle of their flops"
+
 # MACRO CLOCK PINS
-# The SRAM clock pins are taken off their gated nets while the tree is
-# built and are joined to the register tree afterwards. Left on, they
-# would get a macro tree of their own and run ahead of the flops.
+# The SRAM clock pins, or the clock pins of the gates in front of them, are
+# taken off their gated nets while the tree is built and are joined to the
+# register tree afterwards. Left on, they would get a macro tree of their
+# own and run ahead of the flops, or sit a gate delay behind them.
 set gated_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -203,9 +234,22 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] in $gated_nets} {
-      lappend ::macro_clock_pins [list $iterm [$iterm getNet]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$net in $gated_nets} {
+      lappend ::macro_clock_pins [list $iterm $net]
       $iterm disconnect
+      continue
+    }
+    set macro_gate [driver_of $net]
+    if {$macro_gate ne "NULL" && [$macro_gate findITerm GCLK] ne "NULL"} {
+      set gate_clock [$macro_gate findITerm CLK]
+      if {[$gate_clock getNet] in $gated_nets} {
+        lappend ::macro_clock_pins [list $gate_clock [$gate_clock getNet]]
+        $gate_clock disconnect
+      }
     }
   }
 }

@@ -4,6 +4,8 @@ LAYOUT_CORES ?= 4
 LAYOUT_SDC ?= constraints/laxfield_ctx.sdc
 LAYOUT_VIEWER ?= openroad
 LAYOUT_VARIANT ?= base
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_PLACE_INPUTS ?=
 LAYOUT_RESULTS = $(abspath $(LAYOUT_DIR))/results/asap7/laxfield_ctx/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS = $(abspath $(LAYOUT_DIR))/reports/asap7/laxfield_ctx/$(LAYOUT_VARIANT)
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -13,7 +15,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # The netlist and constraints are put in place of the flow's own synthesis,
 # and -o keeps make from rebuilding them.
-LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -29,13 +31,13 @@ FLOORPLAN_CHECK_PLACED = FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_floorplan.def PLACED_
 # its inputs and is rewritten only when that digest changes.
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 CONTENT_STAMP = scripts/content_stamp.sh
-LAYOUT_SETTINGS = flow/config.mk --text "cores $(LAYOUT_CORES)" --text "tool $(OPENROAD_EXE)"
+LAYOUT_SETTINGS = flow/config.mk $(filter-out flow/config.mk,$(LAYOUT_CONFIG)) --text "cores $(LAYOUT_CORES)" --text "tool $(OPENROAD_EXE)"
 PLACE_INPUTS = $(LAYOUT_SETTINGS) $(LAYOUT_SDC) flow/floorplan.tcl flow/reservation.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_landings.tcl flow/layer_rc.tcl flow/lane_band.tcl flow/pins.tcl \
-  flow/scan_stitch.tcl flow/clock_domain.tcl flow/scan_enable.tcl flow/placed.tcl
+  flow/scan_stitch.tcl flow/clock_domain.tcl flow/scan_enable.tcl flow/placed.tcl $(LAYOUT_PLACE_INPUTS)
 DETAIL_PLACE_INPUTS = $(LAYOUT_SETTINGS) flow/detail_place.tcl flow/clock_figures.tcl
-CTS_INPUTS = $(LAYOUT_SETTINGS) flow/clock_trunk.tcl flow/clock_tree.tcl flow/clock_figures.tcl
-GLOBAL_ROUTE_INPUTS = $(LAYOUT_SETTINGS) flow/route_layers.tcl flow/global_route.tcl flow/clock_figures.tcl
+CTS_INPUTS = $(LAYOUT_SETTINGS) flow/clock_trunk.tcl flow/clock_tree.tcl flow/clock_figures.tcl flow/input_hold.tcl
+GLOBAL_ROUTE_INPUTS = $(LAYOUT_SETTINGS) flow/route_layers.tcl flow/global_route.tcl flow/clock_figures.tcl flow/vt_recovery.tcl
 ROUTE_INPUTS = $(LAYOUT_SETTINGS)
 GDS_INPUTS = $(LAYOUT_SETTINGS) flow/final.tcl flow/reservation.tcl flow/clock_figures.tcl
 

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] clock_figures.tcl]
 
 # FIGURES AT GLOBAL ROUTE
 estimate_parasitics -global_routing
+if {[info exists ::env(VT_RECOVERY_SLACK)]} {
+  source [file join [file dirname [info script]] vt_recovery.tcl]
+  estimate_parasitics -global_routing
+}
 write_clock_figures $::env(REPORTS_DIR)/5_1_clock_tree.rpt
 
 # READY FOR DETAILED ROUTE

@@ -25,8 +25,9 @@ foreach net [$block getNets] {
     lappend trunk_nets [$net getName]
   }
 }
+source [file join [file dirname [info script]] clock_figures.tcl]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[is_regional_gate $inst]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       lappend trunk_nets [$gated getName]

@@ -159,10 +159,11 @@ check clock_m7 [expr {[llength $clock_m7] == 0}] \
 
 # CLOCK TRUNK
 # The trunk runs from the root buffer to the tap buffer that drives the
-# gates. Its wire runs north on M5, with M6 only for jogs.
+# regional gates. Its wire runs north on M5, with M6 only for jogs.
+source [file join [file dirname [info script]] clock_figures.tcl]
 set trunk ""
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+  if {[is_regional_gate $inst]} {
     set tap [[$inst findITerm CLK] getNet]
     foreach iterm [$tap getITerms] {
       if {[$iterm isOutputSignal]} {

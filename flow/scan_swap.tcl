@@ -32,3 +32,30 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan swap: $swapped flops replaced, $skipped synchronizer flops kept"
+
+# GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers. Each is joined
+# to scan_en like those of the regional gates, so that every gate is open in
+# shift. A tie cell left without loads goes.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  set tie_net [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+  if {$tie_net ne "NULL" && $tie_net ni $ties} {
+    lappend ties $tie_net
+  }
+}
+foreach net $ties {
+  if {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan swap: $joined clock gate test enables joined to $::env(SCAN_ENABLE)"

@@ -4,7 +4,7 @@
 # the trunk's layers and length. Both come from the routed level, and the
 # report joins them as a hand-off view beside the others.
 TRUNK_REPORT = $(VIEWS_DIR)/laxfield_ctx_trunk.rpt
-TRUNK_LAYOUT_DIR ?= build/layout
+TRUNK_LAYOUT_DIR ?= $(VIEWS_LAYOUT_DIR)
 TRUNK_VARIANT ?= $(VIEWS_VARIANT)
 TRUNK_CHECKS_DIR ?= $(VIEWS_DIR)/trunk
 TRUNK_ROUTE_CHECK = $(abspath $(TRUNK_LAYOUT_DIR))/reports/asap7/laxfield_ctx/$(TRUNK_VARIANT)/route_check.txt

@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Every view is written from the routed database into build/views, and then
-# checked. The views are those of release 1.1, from the ECO database.
-VIEWS_LAYOUT_DIR ?= build/layout
-VIEWS_VARIANT ?= eco1
+# checked. The views are those of release 1.2, from its own database.
+VIEWS_LAYOUT_DIR ?= build/lp/layout
+VIEWS_VARIANT ?= lp
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_RESULTS = $(abspath $(VIEWS_LAYOUT_DIR))/results/asap7/laxfield_ctx/$(VIEWS_VARIANT)
@@ -61,6 +61,18 @@ $(VIEW_LEF): $(VIEWS_STAMPS)/LEF.inputs
 	  --tech-lef $(VIEWS_TECH_LEF) --config flow/config.mk
 	mv $@.new $@
 
+# RELEASE 1.1 ABSTRACT
+# Release 1.1's LEF alone, written from the ECO database into a folder of
+# its own by the rule above, as the reference for a later release's view
+# check (VIEWS_REFERENCE_LEF=$(VIEWS_ECO1_LEF)).
+VIEWS_ECO1_DIR = build/views_eco1
+VIEWS_ECO1_LEF = $(VIEWS_ECO1_DIR)/laxfield_ctx.lef
+
+ifneq ($(VIEWS_DIR),$(VIEWS_ECO1_DIR))
+$(VIEWS_ECO1_LEF): FORCE
+	$(MAKE) --no-print-directory VIEWS_DIR=$(VIEWS_ECO1_DIR) VIEWS_LAYOUT_DIR=build/layout VIEWS_VARIANT=eco1 $@
+endif
+
 # NETLIST
 $(VIEW_NETLIST): $(VIEWS_STAMPS)/NETLIST.inputs
 	$(call views_session,netlist,VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$@,netlist)
@@ -104,20 +116,26 @@ $(VIEWS_DIR)/laxfield_ctx_shift_%.lib: $(VIEWS_STAMPS)/LIB.inputs $(VIEWS_DIR)/l
 # VIEW CHECK
 # Pins, the M7 reservation and a sample of port paths at SS and FF, with
 # the routed block timed by the layout tool and the Liberty views by sta.
+# With VIEWS_REFERENCE_LEF set, the abstract must also equal that LEF in
+# outline, pins, supplies and obstructions, so that it can replace the
+# released block at the cluster top.
+VIEWS_REFERENCE_LEF ?= $(VIEWS_ECO1_LEF)
 VIEWS_CHECK = python3 scripts/check_views.py --config flow/config.mk --tech-lef $(VIEWS_TECH_LEF) \
   --flat-timer "$(VIEWS_TOOL)" --model-timer "sta -no_splash -exit" \
   --libs-ss "$(call corner_libs,SS)" --libs-ff "$(call corner_libs,FF)"
 VIEWS_CHECK_RUN = @mkdir -p $(VIEWS_LOGS); \
-  $(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_WORK)/check > $(VIEWS_LOGS)/check.log 2>&1; status=$$?; \
+  $(VIEWS_CHECK) $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(abspath $(VIEWS_REFERENCE_LEF))) \
+  --views $(VIEWS_DIR) --work $(VIEWS_WORK)/check > $(VIEWS_LOGS)/check.log 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|INFO)' $(VIEWS_LOGS)/check.log; \
   test $$status -eq 0 && grep -q '^View check: all passed' $(VIEWS_LOGS)/check.log
 
-views-check:
+views-check: $(VIEWS_REFERENCE_LEF)
 	$(VIEWS_CHECK_RUN)
 
 # BAD VIEWS
 # Each case spoils one view in a folder that links the others, and the
-# check must fail on it.
+# check must fail on it. The unspoiled abstract is every case's reference
+# LEF, so that a spoiled pin is the one difference the comparison can find.
 VIEWS_CASES = $(VIEWS_DIR)/cases
 
 views-cases:
@@ -126,7 +144,7 @@ views-cases:
 	  name=$$(basename $$case .py); bad=$(VIEWS_CASES)/$$name; \
 	  rm -rf $$bad; mkdir -p $$bad; ln -s $(abspath $(VIEW_FILES)) $$bad/; \
 	  python3 $$case $$bad > $$bad/spoil.txt 2>&1 || { echo "$$name: the case did not run"; tail -3 $$bad/spoil.txt; status=1; continue; }; \
-	  if $(VIEWS_CHECK) --views $$bad --work $$bad/check > $$bad/check.txt 2>&1; then \
+	  if $(VIEWS_CHECK) --reference-lef $(abspath $(VIEW_LEF)) --views $$bad --work $$bad/check > $$bad/check.txt 2>&1; then \
 	    echo "$$name: the check passed a bad input"; status=1; continue; \
 	  fi; \
 	  verdict=$$(grep -m1 '^FAIL' $$bad/check.txt) || { echo "$$name: the check reached no verdict"; status=1; continue; }; \

@@ -8,6 +8,7 @@ set gate_spread_limit 30.0
 set gated_share_limit 85.0
 set regional_gates 5
 set core_period 1000.0
+set noc_period 1250.0
 
 # DESIGN
 foreach lef $::env(LEF_FILES) {
@@ -60,10 +61,17 @@ say "Parasitics: [file tail $::env(ROUTED_SPEF)] at both corners"
 say ""
 
 # CLOCK GATES
-# A regional gate is an integrated clock gate whose output carries clk_core.
+# A regional gate is a cell of the clock gate wrapper with no gate above
+# it, whose output carries clk_core. The SRAM gates and the gates that
+# synthesis inferred are counted apart.
 set gates {}
+set other_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  if {![is_regional_gate $inst]} {
+    lappend other_gates $inst
     continue
   }
   if {[catch {clock_arrival [$inst getName]/GCLK slow}]} {
@@ -71,7 +79,8 @@ foreach inst [$block getInsts] {
   }
   lappend gates $inst
 }
-check gate_count [expr {[llength $gates] == $regional_gates}] "[llength $gates] clk_core clock gates found"
+check gate_count [expr {[llength $gates] == $regional_gates}] \
+  "[llength $gates] regional clk_core clock gates found, [llength $other_gates] other clock gates below or beside them"
 
 say ""
 say [format "%-36s %-24s %10s %10s" Gate Cell "SS late" "FF early"]
@@ -146,7 +155,8 @@ puts "Sinks timed at [clock format [clock seconds] -format %T]"
 
 # GATED SHARE
 # A flop is behind a regional gate when the walk up its clock net, through
-# buffers and inverters, reaches a gate output before anything else.
+# buffers, inverters and the gates of register groups, reaches a regional
+# gate output before anything else.
 proc behind_gate {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -159,8 +169,12 @@ proc behind_gate {net} {
       return 0
     }
     set master [$driver getMaster]
-    if {[$master findMTerm GCLK] ne "NULL"} {
+    if {[is_regional_gate $driver]} {
       return 1
+    }
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
       return 0
@@ -180,9 +194,10 @@ check gated_share [expr {$share >= $gated_share_limit}] \
     $gated [llength $flops] $share $gated_share_limit]
 
 # GATE ENABLES
-# Each enable is timed as an ordinary single-cycle path. A missing path, or a
-# capture edge other than the next one for setup and the same one for hold,
-# shows an exception.
+# Each enable, of the regional gates and of every other gate, is timed as an
+# ordinary single-cycle path. A missing path, or a capture edge other than
+# the next one for setup and the same one for hold, shows an exception. The
+# table lists the regional gates; the others count in the verdict.
 proc enable_check {pin corner delay} {
   with_output_to_variable text [list report_checks -path_delay $delay -scene $corner -to [get_pins $pin] \
     -format full_clock]
@@ -193,8 +208,8 @@ proc enable_check {pin corner delay} {
     if {[regexp {data arrival time} $line]} {
       set in_capture 1
     }
-    if {$in_capture && $capture eq "" && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock clk_core \(rise edge\)} $line -> edge]} {
-      set capture $edge
+    if {$in_capture && $capture eq "" && [regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock (clk_core|clk_noc) \(rise edge\)} $line -> edge clock]} {
+      set capture [expr {$edge / [dict get $::periods $clock]}]
     }
     if {[regexp {^\s*(-?[0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> value]} {
       set slack $value
@@ -208,19 +223,20 @@ say [format "%-36s %12s %12s %12s %12s" "Gate enable" "setup SS" "setup FF" "hol
 set enable_problems {}
 set worst(max) ""
 set worst(min) ""
-foreach gate $gates {
+set periods [dict create clk_core $core_period clk_noc $noc_period]
+foreach gate [concat $gates $other_gates] {
   set pin [string map {\\ {}} [$gate getName]]/ENA
   set row {}
   foreach delay {max max min min} corner {slow fast slow fast} {
     lassign [enable_check $pin $corner $delay] slack capture
-    set expected [expr {$delay eq "max" ? $core_period : 0.0}]
+    set expected [expr {$delay eq "max" ? 1.0 : 0.0}]
     if {$slack eq ""} {
       lappend enable_problems "$pin has no $delay path at $corner"
       lappend row "none"
       continue
     }
-    if {$capture eq "" || abs($capture - $expected) > 0.5} {
-      lappend enable_problems "$pin $delay path at $corner is captured at $capture ps"
+    if {$capture eq "" || abs($capture - $expected) > 0.001} {
+      lappend enable_problems "$pin $delay path at $corner is captured at edge $capture of its clock"
     }
     if {$slack < 0} {
       lappend enable_problems "$pin $delay slack at $corner is $slack ps"
@@ -230,7 +246,9 @@ foreach gate $gates {
     }
     lappend row [format "%.1f ps" $slack]
   }
-  say [format "%-36s %12s %12s %12s %12s" $pin {*}$row]
+  if {$gate in $gates} {
+    say [format "%-36s %12s %12s %12s %12s" $pin {*}$row]
+  }
 }
 say ""
 check enable_timing [expr {[llength $gates] > 0 && [llength $enable_problems] == 0}] \

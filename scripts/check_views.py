@@ -77,7 +77,7 @@ def netlist_ports(path):
 # LEF
 def read_lef(path):
     """Outline, pins with their shapes, and obstructions, in um."""
-    lef = {"size": None, "pins": {}, "obstructions": {}, "design_rule_width": {}}
+    lef = {"size": None, "origin": None, "macro": {}, "pins": {}, "obstructions": {}, "design_rule_width": {}}
     state = []
     pin = None
     layer = None
@@ -100,22 +100,24 @@ def read_lef(path):
                     raise Unparsed(f"macro {words[1]}")
                 state.append("MACRO")
             elif keyword in ("FOREIGN", "CLASS", "SYMMETRY", "SITE") and context == "MACRO":
-                continue
+                lef["macro"][keyword] = " ".join(words[1:])
             elif keyword == "ORIGIN" and context == "MACRO":
-                if [float(word) for word in words[1:3]] != [0.0, 0.0]:
+                lef["origin"] = tuple(float(word) for word in words[1:3])
+                if list(lef["origin"]) != [0.0, 0.0]:
                     raise Unparsed("origin away from the die's corner")
             elif keyword == "SIZE" and context == "MACRO":
                 lef["size"] = (float(words[1]), float(words[3]))
             elif keyword == "PIN" and context == "MACRO":
                 pin = words[1]
-                lef["pins"][pin] = {"direction": None, "use": None, "shapes": []}
+                lef["pins"][pin] = {"direction": None, "use": None, "shape": None, "shapes": [], "ports": []}
                 state.append("PIN")
             elif keyword in ("DIRECTION", "USE") and context == "PIN":
                 lef["pins"][pin][keyword.lower()] = words[1]
             elif keyword == "SHAPE" and context == "PIN":
-                continue
+                lef["pins"][pin]["shape"] = words[1]
             elif keyword == "PORT" and context == "PIN":
                 state.append("PORT")
+                lef["pins"][pin]["ports"].append([])
                 layer = None
             elif keyword == "OBS" and context == "MACRO":
                 state.append("OBS")
@@ -130,6 +132,7 @@ def read_lef(path):
                 box = tuple(float(word) for word in words[1:5])
                 if context == "PORT":
                     lef["pins"][pin]["shapes"].append((layer, box))
+                    lef["pins"][pin]["ports"][-1].append((layer, box))
                 else:
                     lef["obstructions"].setdefault(layer, []).append(box)
             elif keyword == "END":
@@ -271,6 +274,103 @@ def check_lef(lef, ports, offset, pitch, width, spacing):
           f"{len(covered)} full-height M7 obstructions leave {len(gaps)} openings for {len(expected)} reserved tracks, "
           f"design rule width {rule_width}"
           + (f", other openings at x = {first(f'{left:.3f}' for left, _ in unexpected)}" if unexpected else ""))
+
+
+# REFERENCE LEF
+def shape_text(shape):
+    layer, box = shape
+    return f"{layer} {' '.join(f'{value:g}' for value in box)}"
+
+
+def shapes_text(shapes):
+    return ", ".join(shape_text(shape) for shape in shapes[:2]) + (f" and {len(shapes) - 2} more" if len(shapes) > 2 else "")
+
+
+def lef_differences(view, reference):
+    """Every difference of the view's abstract from the reference, in the
+    reference's order: outline, pins, then obstructions."""
+    differences = []
+
+    # OUTLINE
+    header = [("SIZE", view["size"], reference["size"]), ("ORIGIN", view["origin"], reference["origin"])]
+    header += [(keyword, view["macro"].get(keyword), reference["macro"].get(keyword))
+               for keyword in sorted(set(view["macro"]) | set(reference["macro"]))]
+    for name, ours, theirs in header:
+        if ours != theirs:
+            differences.append(f"{name} {theirs} in the reference, {ours} in the view")
+
+    # PINS
+    for name, pin in reference["pins"].items():
+        other = view["pins"].get(name)
+        if other is None:
+            differences.append(f"pin {name} not in the view")
+            continue
+        for field in ("direction", "use", "shape"):
+            if pin[field] != other[field]:
+                differences.append(f"pin {name} {field.upper()} {pin[field]} in the reference, {other[field]} in the view")
+        if sorted(map(sorted, pin["ports"])) != sorted(map(sorted, other["ports"])):
+            only_reference = sorted(set(pin["shapes"]) - set(other["shapes"]))
+            only_view = sorted(set(other["shapes"]) - set(pin["shapes"]))
+            if only_reference or only_view:
+                differences.append(f"pin {name} {shapes_text(only_reference) or 'no other shape'} in the reference, "
+                                   f"{shapes_text(only_view) or 'no other shape'} in the view")
+            else:
+                differences.append(f"pin {name} has its shapes in {len(pin['ports'])} ports in the reference, "
+                                   f"{len(other['ports'])} in the view")
+    differences += [f"pin {name} not in the reference" for name in view["pins"] if name not in reference["pins"]]
+
+    # OBSTRUCTIONS
+    # Only the routing layers are compared. The abstract also blocks the
+    # implant layers of the threshold voltages in use, and the top never
+    # routes on those.
+    for layer in ROUTING_LAYERS:
+        ours = sorted(view["obstructions"].get(layer, []))
+        theirs = sorted(reference["obstructions"].get(layer, []))
+        if ours != theirs:
+            only_reference = [(layer, box) for box in sorted(set(theirs) - set(ours))]
+            only_view = [(layer, box) for box in sorted(set(ours) - set(theirs))]
+            differences.append(f"obstruction {len(theirs)} rectangles on {layer} in the reference, {len(ours)} in the view"
+                               + (f", {shapes_text(only_reference)} only in the reference" if only_reference else "")
+                               + (f", {shapes_text(only_view)} only in the view" if only_view else ""))
+    for layer in ROUTING_LAYERS:
+        ours = view["design_rule_width"].get(layer)
+        theirs = reference["design_rule_width"].get(layer)
+        if ours != theirs:
+            differences.append(f"obstruction {layer} DESIGNRULEWIDTH {theirs} in the reference, {ours} in the view")
+    return differences
+
+
+def compare_reference(lef, path, work):
+    """The abstract against a released one, which the cluster top already
+    holds: the same outline, pins, supplies and obstructions, exactly."""
+    name = "lef_against_reference"
+    try:
+        reference = read_lef(path)
+    except (Unparsed, OSError, UnicodeDecodeError) as error:
+        check(name, False, f"reference {path} could not be read: {error}")
+        return
+    supplies = {pin: each for pin, each in reference["pins"].items() if each["use"] in ("POWER", "GROUND")}
+    signal = {pin: each for pin, each in reference["pins"].items() if pin not in supplies}
+    if reference["size"] is None or not signal or not supplies:
+        check(name, False, f"reference {path} holds no outline, signal pins or supply pins")
+        return
+    if lef is None:
+        check(name, False, "the view's abstract could not be read")
+        return
+
+    differences = lef_differences(lef, reference)
+    listing = os.path.join(work, "lef_against_reference.txt")
+    with open(listing, "w") as file:
+        file.write("".join(f"{line}\n" for line in differences))
+    if differences:
+        check(name, False, f"{len(differences)} difference{'s' if len(differences) > 1 else ''} from {path}, "
+              f"first {differences[0]} (all in {listing})")
+        return
+    check(name, True, f"equal to {path}: outline {reference['size'][0]:g} x {reference['size'][1]:g} um, "
+          f"{len(signal)} signal pins with {sum(len(each['shapes']) for each in signal.values())} shapes, "
+          f"{len(supplies)} supply pins with {sum(len(each['shapes']) for each in supplies.values())} shapes, "
+          f"{sum(len(reference['obstructions'].get(layer, [])) for layer in ROUTING_LAYERS)} obstructions on M1 to M9, "
+          f"{len(reference['obstructions'].get('M7', []))} of them on M7")
 
 
 # LIBERTY
@@ -587,6 +687,7 @@ def main():
     parser.add_argument("--model-timer", required=True)
     parser.add_argument("--libs-ss", required=True)
     parser.add_argument("--libs-ff", required=True)
+    parser.add_argument("--reference-lef")
     args = parser.parse_args()
     views = os.path.abspath(args.views)
     work = os.path.abspath(args.work)
@@ -625,6 +726,8 @@ def main():
     width, spacing = m7_rules(args.tech_lef)
     if lef is not None:
         check_lef(lef, ports, offset, pitch, width, spacing)
+    if args.reference_lef is not None:
+        compare_reference(lef, args.reference_lef, work)
 
     # CONSTRAINTS
     expectations = {}

@@ -124,13 +124,15 @@ define expect_failure
 	echo "$(1): $$verdict"
 endef
 
-.PHONY: checks-case-scan checks-case-reset checks-case-clocks checks-case-cells checks-case-reservation
+.PHONY: checks-case-scan checks-case-reset checks-case-clocks checks-case-cells checks-case-reservation checks-case-gates
 checks-cases: checks-case-scan checks-case-reset checks-case-clocks checks-case-cells checks-case-reservation
 
 CASE_SHIFT = $(SIM_GATES) $(CASES_DIR)/scan_chain_crossed.v tests/scan/scan_shift_tb.sv \
   $(call sim_top,scan_shift_tb) $$(cat $(CHECKS_DIR)/scan/chains.args)
 CASE_RESET = $(SIM_GATES) $(CASES_DIR)/reset_output_without_reset.v +start=powerup \
   tests/reset/reset_tb.sv $(call sim_top,reset_tb)
+case_enable = EXTRA_SDC=tests/cases/$(1).sdc $(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(ROUTED_DEF) ROUTED_SPEF=$(ROUTED_SPEF) \
+  TRUNK_REPORT=$(CASES_DIR)/$(1).trunk.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl
 case_clocks = $(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(CASES_DIR)/$(1).def ROUTED_SPEF=$(ROUTED_SPEF) \
   TRUNK_REPORT=$(CASES_DIR)/$(1).trunk.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl
 CASE_CELLS = $(CHECK_LEFS) ROUTED_DEF=$(CASES_DIR)/cells_slvt_swap.def FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
@@ -165,6 +167,14 @@ checks-case-clocks:
 	$(call expect_failure,clocks_enable_multicycle,EXTRA_SDC=tests/cases/clocks_enable_multicycle.sdc \
 	  $(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(ROUTED_DEF) ROUTED_SPEF=$(ROUTED_SPEF) \
 	  TRUNK_REPORT=$(CASES_DIR)/clocks_enable_multicycle.trunk.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl)
+
+# Only a database with register group gates has a case here.
+checks-case-gates:
+	mkdir -p $(CASES_DIR)
+	$(call spoil_def,clocks_group_gates_ungated)
+	$(call expect_failure,clocks_group_gates_ungated,$(call case_clocks,clocks_group_gates_ungated))
+	$(call expect_failure,clocks_group_enable_multicycle,$(call case_enable,clocks_group_enable_multicycle))
+	$(call expect_failure,clocks_sram_enable_multicycle,$(call case_enable,clocks_sram_enable_multicycle))
 
 checks-case-cells:
 	mkdir -p $(CASES_DIR)

@@ -30,9 +30,9 @@ step() {
 
 # A later step reads what an earlier one built, so a failed build fails
 # the steps after it as well.
-# The release 1.0 and ECO configurations' function checks run side by
-# side, each on 7 cores.
-step function make -j 2 --output-sync=target function eco-function SIGNOFF_CORES=7
+# The function checks of release 1.0, of the ECO and of release 1.2 run
+# side by side, each on 5 cores.
+step function make -j 3 --output-sync=target function eco-function lp-function SIGNOFF_CORES=5
 step synthesis make syn
 step placement make place
 step floorplan_cases make floorplan-check-cases

@@ -12,7 +12,8 @@ parser.add_argument("--report", help="the flow's log with its stitch report, to 
 args = parser.parse_args()
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(CK)?INV")
 
 
 def clean(name):
@@ -75,7 +76,7 @@ def next_stage(net, chain_end):
             if pin == "SI":
                 found.append((name, inversions))
             elif PASS_THROUGH.match(master) and "Y" in pins:
-                stack.append((pins["Y"], inversions + master.startswith("INV")))
+                stack.append((pins["Y"], inversions + bool(INVERTER.match(master))))
     return found
 
 
