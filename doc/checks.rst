@@ -90,13 +90,16 @@ The bench is run four times:
 Clock tree and trunk report
 ---------------------------
 
-``scripts/check_clocks.tcl`` reads the routed DEF, the SS and FF Liberty
-of all three Vt flavors with the macros' typical views in both corners,
-the functional constraints and the final extraction, with propagated
-clocks. It reuses the flow's own arrival procedures
+``scripts/check_clocks.tcl`` reads the routed DEF, the Liberty of all
+three Vt flavors at one corner with the macros' typical views, the
+functional constraints and the final extraction, with propagated clocks.
+Each corner runs in a session of its own, SS first, because with both
+corners loaded the FF arrivals read 3 to 10 ps early (design review
+P6-14). The FF session reads the figures that the SS session saved, and
+both must pass. The check reuses the flow's own arrival procedures
 (``flow/clock_figures.tcl``), so its figures are the late arrivals at SS
-and the early ones at FF, as in the flow's reports. It writes the trunk
-report to ``build/checks/trunk_report.txt``.
+and the early ones at FF, as in the flow's reports. The FF session writes
+the trunk report of both corners to ``build/checks/trunk_report.txt``.
 
 * Sinks are every register and macro clock pin of clk_core, the clock
   gates aside. Insertion delay is the latest arrival and skew the spread of

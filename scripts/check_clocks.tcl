@@ -11,15 +11,15 @@ set core_period 1000.0
 set noc_period 1250.0
 
 # DESIGN
+# One corner a session. With the slow and fast libraries loaded together,
+# the fast corner's clock arrivals came out 3 to 10 ps early.
+set corner $::env(CORNER)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+define_corners $corner
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner $corner $lib
 }
 read_def $::env(ROUTED_DEF)
 read_sdc [file join $root constraints laxfield_ctx_func.sdc]
@@ -33,20 +33,25 @@ set_propagated_clock [all_clocks]
 read_spef $::env(ROUTED_SPEF)
 
 # REPORTING
-set report [open $::env(TRUNK_REPORT) w]
+# Every verdict and table row of the session is kept in figures under its
+# corner and saved to FIGURES. The corner-free items are checked in the
+# slow session only.
 set failures 0
-proc say {line} {
-  global report
-  puts $line
-  puts $report $line
-}
+set figures($corner,gates) {}
+set figures($corner,enables) {}
+set figures($corner,problems) {}
 proc check {name passed detail} {
-  global failures
-  say "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+  global failures figures corner
+  set line "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+  set figures($corner,$name) $line
+  puts $line
   if {!$passed} {
     incr failures
   }
+  return $line
 }
+set corner_free [expr {$corner eq "slow"}]
+set grade [dict get {slow SS fast FF} $corner]
 
 # Arrivals follow the flow's convention: late at the slow corner, early at the fast one.
 proc corner_arrival {pin corner} {
@@ -56,9 +61,9 @@ proc corner_arrival {pin corner} {
 
 set block [ord::get_db_block]
 puts "Timing read at [clock format [clock seconds] -format %T]"
-say "Trunk report of [file tail $::env(ROUTED_DEF)]"
-say "Parasitics: [file tail $::env(ROUTED_SPEF)] at both corners"
-say ""
+puts "Clock check of [file tail $::env(ROUTED_DEF)] at the $corner corner"
+puts "Parasitics: [file tail $::env(ROUTED_SPEF)]"
+puts ""
 
 # CLOCK GATES
 # A regional gate is a cell of the clock gate wrapper with no gate above
@@ -74,39 +79,34 @@ foreach inst [$block getInsts] {
     lappend other_gates $inst
     continue
   }
-  if {[catch {clock_arrival [$inst getName]/GCLK slow}]} {
+  if {[catch {clock_arrival [$inst getName]/GCLK $corner}]} {
     continue
   }
   lappend gates $inst
 }
-check gate_count [expr {[llength $gates] == $regional_gates}] \
-  "[llength $gates] regional clk_core clock gates found, [llength $other_gates] other clock gates below or beside them"
-
-say ""
-say [format "%-36s %-24s %10s %10s" Gate Cell "SS late" "FF early"]
-set spread_ok 1
-foreach corner {slow fast} {
-  set gate_arrival($corner) {}
+if {$corner_free} {
+  check gate_count [expr {[llength $gates] == $regional_gates}] \
+    "[llength $gates] regional clk_core clock gates found, [llength $other_gates] other clock gates below or beside them"
 }
+
+puts ""
+puts [format "%-36s %-24s %10s" Gate Cell [dict get {slow "SS late" fast "FF early"} $corner]]
+set gate_arrival {}
 foreach gate $gates {
   set name [string map {\\ {}} [$gate getName]]
-  foreach corner {slow fast} {
-    set value($corner) [corner_arrival $name/GCLK $corner]
-    lappend gate_arrival($corner) $value($corner)
-  }
-  say [format "%-36s %-24s %7.1f ps %7.1f ps" $name [[$gate getMaster] getName] $value(slow) $value(fast)]
+  set value [corner_arrival $name/GCLK $corner]
+  lappend gate_arrival $value
+  lappend figures($corner,gates) [list $name [[$gate getMaster] getName] $value]
+  puts [format "%-36s %-24s %7.1f ps" $name [[$gate getMaster] getName] $value]
 }
-say ""
-foreach corner {slow fast} {
-  if {[llength $gate_arrival($corner)] == 0} {
-    check gate_spread_$corner 0 "no gate output arrivals"
-    continue
-  }
-  set spread [expr {[tcl::mathfunc::max {*}$gate_arrival($corner)] - [tcl::mathfunc::min {*}$gate_arrival($corner)]}]
+puts ""
+if {[llength $gate_arrival] == 0} {
+  check gate_spread_$corner 0 "no gate output arrivals"
+} else {
+  set spread [expr {[tcl::mathfunc::max {*}$gate_arrival] - [tcl::mathfunc::min {*}$gate_arrival]}]
   check gate_spread_$corner [expr {$spread <= $gate_spread_limit}] \
     [format "gate output arrivals %.1f to %.1f ps, spread %.1f ps (limit %.0f)" \
-      [tcl::mathfunc::min {*}$gate_arrival($corner)] [tcl::mathfunc::max {*}$gate_arrival($corner)] \
-      $spread $gate_spread_limit]
+      [tcl::mathfunc::min {*}$gate_arrival] [tcl::mathfunc::max {*}$gate_arrival] $spread $gate_spread_limit]
 }
 
 # SINKS
@@ -129,17 +129,16 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 
 # INSERTION DELAY AND SKEW
-say ""
-foreach corner {slow fast} {
-  set arrivals {}
-  foreach pin $sinks {
-    lappend arrivals [list [corner_arrival $pin $corner] $pin]
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  if {[llength $arrivals] == 0} {
-    check insertion_$corner 0 "no clk_core sinks"
-    continue
-  }
+puts ""
+set arrivals {}
+foreach pin $sinks {
+  lappend arrivals [list [corner_arrival $pin $corner] $pin]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+if {[llength $arrivals] == 0} {
+  check insertion_$corner 0 "no clk_core sinks"
+  check skew_$corner 0 "no clk_core sinks"
+} else {
   set earliest [lindex $arrivals 0]
   set latest [lindex $arrivals end]
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
@@ -183,15 +182,17 @@ proc behind_gate {net} {
   }
   return 0
 }
-set gated 0
-foreach flop $flops {
-  incr gated [behind_gate [[$flop findITerm CLK] getNet]]
+if {$corner_free} {
+  set gated 0
+  foreach flop $flops {
+    incr gated [behind_gate [[$flop findITerm CLK] getNet]]
+  }
+  set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}]
+  puts ""
+  check gated_share [expr {$share >= $gated_share_limit}] \
+    [format "%d of %d clk_core flops behind a regional gate, %.1f%% (limit %.0f%%)" \
+      $gated [llength $flops] $share $gated_share_limit]
 }
-set share [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}]
-say ""
-check gated_share [expr {$share >= $gated_share_limit}] \
-  [format "%d of %d clk_core flops behind a regional gate, %.1f%% (limit %.0f%%)" \
-    $gated [llength $flops] $share $gated_share_limit]
 
 # GATE ENABLES
 # Each enable, of the regional gates and of every other gate, is timed as an
@@ -218,45 +219,131 @@ proc enable_check {pin corner delay} {
   return [list $slack $capture]
 }
 
-say ""
-say [format "%-36s %12s %12s %12s %12s" "Gate enable" "setup SS" "setup FF" "hold SS" "hold FF"]
-set enable_problems {}
+puts ""
+puts [format "%-36s %12s %12s" "Gate enable" "setup $grade" "hold $grade"]
 set worst(max) ""
 set worst(min) ""
 set periods [dict create clk_core $core_period clk_noc $noc_period]
+if {[llength $gates] == 0} {
+  lappend figures($corner,problems) "no regional gate at $corner"
+}
 foreach gate [concat $gates $other_gates] {
   set pin [string map {\\ {}} [$gate getName]]/ENA
   set row {}
-  foreach delay {max max min min} corner {slow fast slow fast} {
+  foreach delay {max min} {
     lassign [enable_check $pin $corner $delay] slack capture
     set expected [expr {$delay eq "max" ? 1.0 : 0.0}]
     if {$slack eq ""} {
-      lappend enable_problems "$pin has no $delay path at $corner"
+      lappend figures($corner,problems) "$pin has no $delay path at $corner"
       lappend row "none"
       continue
     }
     if {$capture eq "" || abs($capture - $expected) > 0.001} {
-      lappend enable_problems "$pin $delay path at $corner is captured at edge $capture of its clock"
+      lappend figures($corner,problems) "$pin $delay path at $corner is captured at edge $capture of its clock"
     }
     if {$slack < 0} {
-      lappend enable_problems "$pin $delay slack at $corner is $slack ps"
+      lappend figures($corner,problems) "$pin $delay slack at $corner is $slack ps"
     }
-    if {$worst($delay) eq "" || $slack < [lindex $worst($delay) 0]} {
-      set worst($delay) [list $slack $pin $corner]
+    if {$worst($delay) eq "" || $slack < $worst($delay)} {
+      set worst($delay) $slack
     }
     lappend row [format "%.1f ps" $slack]
   }
   if {$gate in $gates} {
-    say [format "%-36s %12s %12s %12s %12s" $pin {*}$row]
+    lappend figures($corner,enables) [list $pin {*}$row]
+    puts [format "%-36s %12s %12s" $pin {*}$row]
   }
 }
-say ""
-check enable_timing [expr {[llength $gates] > 0 && [llength $enable_problems] == 0}] \
-  [expr {[llength $enable_problems] ? "[llength $enable_problems] problems, first [lindex $enable_problems 0]" :
-    [format "worst setup %.1f ps (%s), worst hold %.1f ps (%s), single cycle" \
-      [lindex $worst(max) 0] [lindex $worst(max) 2] [lindex $worst(min) 0] [lindex $worst(min) 2]]}]
+set figures($corner,worst_setup) $worst(max)
+set figures($corner,worst_hold) $worst(min)
+puts ""
+puts "Gate enable problems at $corner: [llength $figures($corner,problems)]"
+foreach problem [lrange $figures($corner,problems) 0 9] {
+  puts "  $problem"
+}
 
-close $report
+set file [open $::env(FIGURES) w]
+puts $file [array get figures]
+close $file
+
+# BOTH CORNERS
+# The session given JOIN_FIGURES reads what the other corner's session
+# saved, gives the verdict on the gate enables, with setup at the slow
+# corner and hold at the fast one, and writes the trunk report with both
+# corners' columns. A figure that is missing or does not match fails.
+set gaps {}
+proc figure {corner key} {
+  global figures gaps
+  if {![info exists figures($corner,$key)]} {
+    lappend gaps "$key at $corner"
+    return ""
+  }
+  return $figures($corner,$key)
+}
+
+if {[info exists ::env(JOIN_FIGURES)]} {
+  foreach path $::env(JOIN_FIGURES) {
+    if {[catch {open $path} file]} {
+      lappend gaps "no figures in $path"
+      continue
+    }
+    array set figures [read $file]
+    close $file
+  }
+
+  puts ""
+  set problems [concat [figure slow problems] [figure fast problems]]
+  set setup [figure slow worst_setup]
+  set hold [figure fast worst_hold]
+  if {$setup eq "" || $hold eq ""} {
+    lappend problems "no enable slack for setup at slow or hold at fast"
+  }
+  check enable_timing [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? "[llength $problems] problems, first [lindex $problems 0]" :
+      [format "worst setup %.1f ps (slow), worst hold %.1f ps (fast), single cycle" $setup $hold]}]
+
+  set report [open $::env(TRUNK_REPORT) w]
+  puts $report "Trunk report of [file tail $::env(ROUTED_DEF)]"
+  puts $report "Parasitics: [file tail $::env(ROUTED_SPEF)] at both corners, each corner timed in a session of its own"
+  puts $report ""
+  puts $report [figure slow gate_count]
+  puts $report ""
+  puts $report [format "%-36s %-24s %10s %10s" Gate Cell "SS late" "FF early"]
+  foreach slow_row [figure slow gates] fast_row [figure fast gates] {
+    if {[lindex $slow_row 0] ne [lindex $fast_row 0]} {
+      lappend gaps "gate [lindex $slow_row 0] at slow against [lindex $fast_row 0] at fast"
+      continue
+    }
+    puts $report [format "%-36s %-24s %7.1f ps %7.1f ps" {*}$slow_row [lindex $fast_row 2]]
+  }
+  puts $report ""
+  puts $report [figure slow gate_spread_slow]
+  puts $report [figure fast gate_spread_fast]
+  puts $report ""
+  foreach line [list [figure slow insertion_slow] [figure slow skew_slow] [figure fast insertion_fast] [figure fast skew_fast]] {
+    puts $report $line
+  }
+  puts $report ""
+  puts $report [figure slow gated_share]
+  puts $report ""
+  puts $report [format "%-36s %12s %12s %12s %12s" "Gate enable" "setup SS" "setup FF" "hold SS" "hold FF"]
+  foreach slow_row [figure slow enables] fast_row [figure fast enables] {
+    lassign $slow_row pin setup_slow hold_slow
+    lassign $fast_row fast_pin setup_fast hold_fast
+    if {$pin ne $fast_pin} {
+      lappend gaps "enable $pin at slow against $fast_pin at fast"
+      continue
+    }
+    puts $report [format "%-36s %12s %12s %12s %12s" $pin $setup_slow $setup_fast $hold_slow $hold_fast]
+  }
+  puts $report ""
+  puts $report $figures($corner,enable_timing)
+  if {[llength $gaps] > 0} {
+    puts $report [check trunk_report 0 "[llength $gaps] figures missing or unmatched, first [lindex $gaps 0]"]
+  }
+  close $report
+}
+
 if {$failures > 0} {
   puts "Clock check: $failures failed"
   exit 1

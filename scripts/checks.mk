@@ -24,7 +24,6 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(CELL_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1
   $(CELL_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(CELL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(CELL_LIB_DIR)/fakeram_256x128.lib $(CELL_LIB_DIR)/fakeregfile_128x64.lib
-CHECK_LIBS = SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)"
 
 # Simulation
 CELL_MODELS = $(CHECKS_DIR)/cell_models.v
@@ -88,13 +87,23 @@ check-reset: $(CELL_MODELS)
 	exit $$status
 
 # CLOCK TREE AND TRUNK REPORT
+# Each corner is timed in a session of its own, the slow one first, and
+# both must pass. The fast session reads the figures that the slow one
+# saved and writes the trunk report of both corners. The arguments are the
+# logs' path without the corner, the design's variables and the report.
+CLOCK_CHECK = $(CHECK_LEFS) ROUTED_SPEF=$(ROUTED_SPEF) $(CHECK_OPENROAD) scripts/check_clocks.tcl
+clock_sessions = { rm -f $(1)_slow.figures $(1)_fast.figures $(3); \
+  CORNER=slow LIB_FILES="$(call corner_libs,SS)" FIGURES=$(1)_slow.figures $(2) \
+    $(CLOCK_CHECK) > $(1)_slow.log 2>&1; slow=$$?; \
+  CORNER=fast LIB_FILES="$(call corner_libs,FF)" FIGURES=$(1)_fast.figures JOIN_FIGURES=$(1)_slow.figures \
+    TRUNK_REPORT=$(3) $(2) $(CLOCK_CHECK) > $(1)_fast.log 2>&1; fast=$$?; \
+  grep -hE '^(PASS|FAIL)' $(1)_slow.log $(1)_fast.log; \
+  test $$slow -eq 0 && test $$fast -eq 0 && grep -q '^Clock check: all passed' $(1)_slow.log && \
+    grep -q '^Clock check: all passed' $(1)_fast.log; }
+
 check-clocks:
 	mkdir -p $(CHECKS_DIR)
-	$(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(ROUTED_DEF) ROUTED_SPEF=$(ROUTED_SPEF) \
-	  TRUNK_REPORT=$(abspath $(CHECKS_DIR))/trunk_report.txt \
-	  $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/clocks.log; \
-	  test $$status -eq 0 && grep -q '^Clock check: all passed' $(CHECKS_DIR)/clocks.log
+	$(call clock_sessions,$(abspath $(CHECKS_DIR))/clocks,ROUTED_DEF=$(ROUTED_DEF),$(abspath $(CHECKS_DIR))/trunk_report.txt)
 
 # VT MIX AND UTILIZATION
 check-cells:
@@ -131,10 +140,8 @@ CASE_SHIFT = $(SIM_GATES) $(CASES_DIR)/scan_chain_crossed.v tests/scan/scan_shif
   $(call sim_top,scan_shift_tb) $$(cat $(CHECKS_DIR)/scan/chains.args)
 CASE_RESET = $(SIM_GATES) $(CASES_DIR)/reset_output_without_reset.v +start=powerup \
   tests/reset/reset_tb.sv $(call sim_top,reset_tb)
-case_enable = EXTRA_SDC=tests/cases/$(1).sdc $(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(ROUTED_DEF) ROUTED_SPEF=$(ROUTED_SPEF) \
-  TRUNK_REPORT=$(CASES_DIR)/$(1).trunk.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl
-case_clocks = $(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(CASES_DIR)/$(1).def ROUTED_SPEF=$(ROUTED_SPEF) \
-  TRUNK_REPORT=$(CASES_DIR)/$(1).trunk.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl
+case_enable = $(call clock_sessions,$(CASES_DIR)/$(1),EXTRA_SDC=tests/cases/$(1).sdc ROUTED_DEF=$(ROUTED_DEF),$(CASES_DIR)/$(1).trunk.txt)
+case_clocks = $(call clock_sessions,$(CASES_DIR)/$(1),ROUTED_DEF=$(CASES_DIR)/$(1).def,$(CASES_DIR)/$(1).trunk.txt)
 CASE_CELLS = $(CHECK_LEFS) ROUTED_DEF=$(CASES_DIR)/cells_slvt_swap.def FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
   $(CHECK_OPENROAD) scripts/check_cells.tcl
 CASE_RESERVATION = $(CHECK_LEFS) ROUTED_DEF=$(CASES_DIR)/reservation_wire_on_track.def \
@@ -164,9 +171,7 @@ checks-case-clocks:
 	$(call expect_failure,clocks_flop_on_clock_port,$(call case_clocks,clocks_flop_on_clock_port))
 	$(call spoil_def,clocks_crossbar_gate_bypassed)
 	$(call expect_failure,clocks_crossbar_gate_bypassed,$(call case_clocks,clocks_crossbar_gate_bypassed))
-	$(call expect_failure,clocks_enable_multicycle,EXTRA_SDC=tests/cases/clocks_enable_multicycle.sdc \
-	  $(CHECK_LEFS) $(CHECK_LIBS) ROUTED_DEF=$(ROUTED_DEF) ROUTED_SPEF=$(ROUTED_SPEF) \
-	  TRUNK_REPORT=$(CASES_DIR)/clocks_enable_multicycle.trunk.txt $(CHECK_OPENROAD) scripts/check_clocks.tcl)
+	$(call expect_failure,clocks_enable_multicycle,$(call case_enable,clocks_enable_multicycle))
 
 # Only a database with register group gates has a case here.
 checks-case-gates:
