@@ -24,11 +24,15 @@ if len(sys.argv) != 5 or sys.argv[4] not in ("high", "invert"):
 source, copy, instance, fault = sys.argv[1:]
 text = open(source).read()
 
-# An instance name with characters outside a plain identifier is escaped,
-# with a space after it.
-name = instance if re.fullmatch(r"[A-Za-z_][\w$]*", instance) else "\\" + instance + " "
-pattern = re.compile(r"(\n\s*\w+\s+" + re.escape(name) + r"\s*\()([^;]*?)(\);)", re.S)
-found = list(pattern.finditer(text))
+# A netlist writer may escape any name, with a space after it, and must
+# escape one with characters outside a plain identifier.
+names = ["\\" + instance + " "]
+if re.fullmatch(r"[A-Za-z_][\w$]*", instance):
+    names.append(instance)
+found = []
+for name in names:
+    pattern = re.compile(r"(\n\s*\w+\s+" + re.escape(name) + r"\s*\()([^;]*?)(\);)", re.S)
+    found += list(pattern.finditer(text))
 if len(found) != 1:
     fail(f"instance {instance} found {len(found)} times in {source}")
 match = found[0]
@@ -38,14 +42,17 @@ if len(enable) != 1:
     fail(f"instance {instance} has {len(enable)} ENA connections")
 net = enable[0].group(1)
 
+# The inverter's output wire is declared ahead of the spoiled instance.
 if fault == "high":
     spoiled = ports[: enable[0].start()] + ".ENA(1'b1)" + ports[enable[0].end():]
+    declaration = ""
     extra = ""
 else:
     spoiled = ports[: enable[0].start()] + ".ENA(equiv_case_enable_n)" + ports[enable[0].end():]
-    extra = f"  wire equiv_case_enable_n;\n  {INVERTER} equiv_case_inverter (.A({net} ), .Y(equiv_case_enable_n));\n"
+    declaration = "\n  wire equiv_case_enable_n;"
+    extra = f"  {INVERTER} equiv_case_inverter (.A({net} ), .Y(equiv_case_enable_n));\n"
 
-text = text[: match.start(2)] + spoiled + text[match.end(2):]
+text = text[: match.start(1)] + declaration + match.group(1) + spoiled + text[match.end(2):]
 end = text.rfind("endmodule")
 if end < 0:
     fail(f"no endmodule in {source}")
