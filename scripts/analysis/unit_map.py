@@ -154,6 +154,15 @@ def build(instances, pins):
             unit[inst] = unit_of_name(inst)
             basis[inst] = "name"
 
+    # INFERRED GATES
+    # A clock gate that synthesis inferred has no hierarchical name, and
+    # takes the unit of the registers that it clocks.
+    for inst, cell_kind in kind.items():
+        if cell_kind in REGISTER_KINDS and inst not in unit:
+            clocked = collections.Counter(unit[load] for load in netlist.fanout(inst) if load in unit)
+            unit[inst] = clocked.most_common(1)[0][0] if clocked else "top"
+            basis[inst] = "clocked registers"
+
     registers = sorted((inst for inst, cell_kind in kind.items() if cell_kind in REGISTER_KINDS),
                        key=lambda inst: (unit[inst], inst))
     units = sorted(set(unit[inst] for inst in registers))
