@@ -18,7 +18,7 @@ FLOW_BUFFER_KINDS = {"clock_buffer", "hold", "sync_hold", "repair_buffer", "port
 
 FLOW_NAMES = [
     (r"clkbuf_|clk_delay_buffer|clk_macro_buffer|clk_core_root|clk_core_tap|clk_core_ungated_buffer", "clock_buffer"),
-    (r"hold\d", "hold"),
+    (r"hold\d|input_hold_delay\d", "hold"),
     (r"sync_hold_buffer", "sync_hold"),
     (r"rebuffer\d|load_slew\d", "repair_buffer"),
     (r"remap\d", "repair_logic"),
