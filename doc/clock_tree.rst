@@ -165,6 +165,42 @@ flop and its gate's clock pin (248 ps at SS). That is the clock gating
 check, and the skew there is the regional latency that the architecture
 gives up on purpose. The gate enables meet it with the margins above.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the trunk, the five regional gates and the region
+balance, and adds two kinds of gate below the regional ones: a gate in
+front of each SRAM and register-file clock, opened by the macro's enable,
+and 1,017 gates that synthesis puts in front of register groups with a
+common enable (ICGx5, 4 to 8 bits each, 7,509 bits in all). The flow
+moves each group gate to the middle of its flops before the tree is
+built, hangs each SRAM gate one level higher in its region's tree than a
+macro buffer would hang, and aims the bank regions 20 ps under the target
+that the crossbar region sets, since most group gates sit there. Every
+gate's test enable is joined to ``scan_en``.
+
+The figures below are the project's clock check on the release 1.2
+database (layout lp10 of run R21), each corner in a session of its own:
+
+==============================================  ==========  ===========  ===========
+Figure                                          Target      SS           FF
+==============================================  ==========  ===========  ===========
+clk_core insertion delay (latest pin)           350 ps      332.8 ps     167.2 ps
+clk_core skew                                   80 ps       61.8 ps      33.1 ps
+Spread of the five gate output arrivals         30 ps       25.9 ps      9.3 ps
+Worst gate enable setup slack, 1,034 gates      met         73.0 ps
+Worst gate enable hold slack, 1,034 gates       met                      72.1 ps
+==============================================  ==========  ===========  ===========
+
+The group gates add 32 to 47 ps to the crossbar region and the SRAM gates
+53 to 55 ps to the macro clocks, so insertion rises by 6.7 ps over release
+1.1 and skew by 24 ps, with the bank regions 28 to 40 ps under the
+crossbar region. The regional gate spread grows from 2.9 to 25.9 ps at SS
+because bank gates 0 and 3 drive their regions without a delay buffer
+after them. The gated share stays at 99.0%. Shift-mode timing of release
+1.2 is the sign-off's, because a session with ``scan_en`` held at 1 by
+case stops clk_scan at every gate (design review P6-13).
+
 Open points
 -----------
 

@@ -16,6 +16,22 @@ simulation model of the NoC ports, both FIFOs and the reset synchronizers,
 with crossing delays up to the 1,000 ps bound. That model is not part of
 the project. F5 findings come from a review of release 1.0.
 
+P6 findings come from a review of the release 1.2 plan (the power and
+area plan) with the first gated layouts beside it. The review timed the
+routed block in sessions of its own at TT, SS and FF and walked the
+netlist. P6-11 to P6-15 come from a second review of the plan, on the
+release 1.2 database that ``make lp-layout`` builds, which worked through
+every gate in shift, every gate enable at both corners, insertion, skew,
+the regional gate arrivals, the gated share, the scan chains and shift
+hold, the SRAM paths at both corners and the gated equivalence proof, one
+corner a session. It found no fault in these beyond the rows below: all
+1,034 gate test enables reach ``scan_en`` with an even count of
+inversions, all 1,034 enables are timed single-cycle at SS and FF (worst
++73.0 ps setup, +72.1 ps hold), insertion is 332.8 ps at SS, skew 61.8 and
+33.1 ps at SS and FF, the regional gate spread 25.9 and 9.3 ps, the gated
+share 99.0%, the SRAM input setup +79.3 ps at SS and hold +16.3 ps at FF.
+F6 findings come from a review of release 1.1's DRC coverage.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 30 21
@@ -302,3 +318,149 @@ the project. F5 findings come from a review of release 1.0.
        it. Further DRC seeds were run and their windows counted.
      - README, What the sign-off leaves out; DRC seed runs in runs R17
        and R19
+   * - P6-1
+     - The register group gates of the first gated layout drove their
+       flops directly over long wires: 1,978 register clock pins were
+       over the kit's 60 ps slew at TT, up to 122.1 ps, where the
+       sign-off's clock check allows 60 ps.
+     - major
+     - Groups of at most 8 bits, and each gate moved to the middle of its
+       flops before the tree is built. A tree below each gate was tried
+       and cost 60 to 80 ps of insertion.
+     - run R21 (lp10b: 41.6 ps at most); sign-off clocks check on the
+       release 1.2 database
+   * - P6-2
+     - The project's equivalence proof of the gated netlist ended with no
+       answer: the checker found no partner for the inferred gates.
+     - major
+     - The proof is made in three steps that each pair the registers by
+       name: the patched RTL against its synthesis without inferred gates,
+       that netlist against the gated synthesis with each inferred gate
+       read as the enable that it stands for, and the gated synthesis
+       against the routed netlist with every gate compared as a cell.
+     - make lp-equiv; tools/README.rst gives the netlists with one gate's
+       enable tied high or inverted that each step failed on
+   * - P6-3
+     - The plan counted 24 ps of insertion for the gates, but a gate's
+       delay alone is 23 to 81 ps at SS, and the first layouts reached
+       340 ps against the 350 ps limit, with the lane save registers
+       latest.
+     - moderate
+     - The gate cell and group size were chosen for insertion too (ICGx5:
+       332.8 ps in lp10b), and the plan states that the gate's delay adds
+       to the whole crossbar region.
+     - run R21; make lp-checks, insertion_slow
+   * - P6-4
+     - The power figures of the plan rested on layouts that were since
+       rebuilt, and no run record held them.
+     - moderate
+     - Run R21 records every layout with its figures, and the release 1.2
+       power figure comes from the sign-off run on the final database.
+     - runs R21 and R22
+   * - P6-5
+     - Freeing the delay cells in the stage hooks had no effect: the stage
+       bars them again after its hook.
+     - minor
+     - The flow inserts the delay cells itself after the clock tree and
+       before repair.
+     - run R21; flow/input_hold.tcl
+   * - P6-6
+     - The clock check timed only the five regional gates' enables, while
+       the plan promises every gate enable at both corners.
+     - moderate
+     - The check times every gate's enable. Bad inputs: a two-cycle path to
+       one inferred gate's enable and to one SRAM gate's enable.
+     - make lp-checks-cases
+   * - P6-7
+     - The macro clock hookup could walk from a flop behind an inferred
+       gate up to that gate and hang an SRAM gate below it, so that the
+       macro would be gated by an unrelated enable.
+     - minor
+     - A macro is hung only above a buffer leaf whose parent is a buffer
+       or the regional gate.
+     - flow/clock_tree.tcl; the equivalence proof
+   * - P6-8
+     - The register files' write clock pins are not among the clock check's
+       sinks, since the timer's register list leaves them out. Their
+       arrivals lie inside the flops' range today.
+     - minor
+     - Not fixed in this release; the pins' arrivals are read in the
+       review and lie inside the range.
+     - open item in the README
+   * - P6-9
+     - The first release 1.2 layouts placed their pins anew: 2,157 of the
+       2,251 signal pins moved, so the block could not replace release 1.1
+       at the cluster top.
+     - critical
+     - Every signal pin is drawn from the release 1.1 routed DEF, and a
+       pin that comes out elsewhere stops the flow. The view check
+       compares the LEF with release 1.1's.
+     - flow/pins_frozen.tcl; make views-check; the sign-off frozen check
+   * - P6-10
+     - The project's scan chain trace passed only through buffers, delay
+       cells and inverters named INV. In the lp layout, repair put two
+       CKINVDCx16 cells on the scan input of one flop of chain 4, and the
+       trace stopped there, 328 flops short.
+     - moderate
+     - Clock inverters pass through the trace and count as inversions.
+       The shift simulation then runs all 16 chains of the lp netlist.
+     - make lp-checks (check-scan, check-reset)
+   * - P6-11
+     - The SRAM clocks are not ahead of their banks' flops. At FF, 7 of the
+       8 bank macro clocks arrive 4.5 to 7.0 ps after their bank region's
+       mean, and at SS 19 to 22 ps after. The flow aims the macros at the
+       crossbar target less 15 ps, and the bank regions at that target
+       less 20 ps, so the macros aim 5 ps behind their banks. 121 hold
+       buffers remain in the SRAM input cones (233 in release 1.1).
+     - moderate
+     - Not fixed in release 1.2, whose SRAM input hold is met (+16.3 ps at
+       FF). The next layout aims each macro at its own region's mean less
+       the advance, read after the region's delay buffers.
+     - open item in the README; run R21
+   * - P6-12
+     - Three of the five bad inputs of the gated equivalence proof never
+       reached the checker. The routed netlist escapes the inferred gate's
+       name, which the script looked for plain, and the inverted copy
+       declared its new wire after the use, which the checker refused.
+     - moderate
+     - The script looks for the name both plain and escaped and declares
+       the wire ahead of the spoiled instance. Every case must end in
+       exit 1.
+     - make lp-equiv-cases
+   * - P6-13
+     - With the shift constraints as written, a timing session of the
+       project reaches only 378 of the 15,999 clock pins, because the
+       gates stop clk_scan while ``scan_en`` is held at 1 by case. The clock
+       tree note gave such a session's hold as the project's shift figure.
+     - minor
+     - The release 1.2 shift figures are the sign-off's, which times every
+       register in shift, and the clock tree note says so.
+     - the sign-off's slack check, shift mode
+   * - P6-14
+     - The project's clock check timed both corners in one session, and
+       its FF figures read 3 to 10 ps early (latest pin 157.5 ps against
+       167.2 ps with FF alone).
+     - minor
+     - The check times each corner in a session of its own.
+     - make lp-checks, make eco-checks
+   * - P6-15
+     - Figures in the notes were not those of the release 1.2 database:
+       the count of inferred gates, the plan's delay cell saving (about
+       2,000 cells, measured 1,079) and the regional gate spread.
+     - minor
+     - The notes take their figures from run R21 and run R23.
+     - runs R21 and R23
+   * - F6-1
+     - Run R19 left six DRC windows drawn only by seeds that were not run
+       (23, 210, 178, 176, 163 and 153).
+     - minor
+     - The six seeds were run on the release 1.1 GDS. All passed, and the
+       windows checked are 435 of 459.
+     - run R22; make drc-seeds
+   * - F6-2
+     - The README gave the unchecked DRC share in windows only, not what
+       wiring the 24 windows that no draw reaches hold.
+     - minor
+     - The README states the wiring over the macros there by layer and
+       net kind, and its share of the die's wiring.
+     - run R22; make drc-wiring
