@@ -118,13 +118,15 @@ region keeps its own spread, so the bank regions aim under the target
 (lp7, lp8). In lp7 one leaf net of the crossbar tree that drives register
 group gates was routed on M7, which the route check refused. lp8 passes
 the route check, with the latest sink at 349.2 ps, a lane save register
-of the crossbar region, 0.8 ps under the limit. The sign-off runs of run
-R23 read it.
+of the crossbar region, 0.8 ps under the limit. A sign-off run of 18 of
+its checks (placement to gate simulation) passed on lp8, and a full run
+had passed coverage, bench, DRC and mutants as well when it was stopped
+for the leakage below.
 
 Leakage and the gate cell
 -------------------------
 
-The power check of the sign-off command on lp8 (run R23) gave 75.7 mW and
+The power check of the sign-off command on lp8 gave 75.7 mW and
 1.3177 mW of leakage against the goal of 1.3113 mW. Its instance table
 put 9.0 uW of leakage and about 4 mW of clock power in the 1,005 ICGx8DC
 gates, a double-height cell. The tree builder reaches the group gates at

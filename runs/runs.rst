@@ -30,6 +30,10 @@ R16    f63f9e3  sign-off x 2      +20.2 (sign-off)  0         +9.8 FF   0 (full)
 R17    f63f9e3  DRC seeds         -                 -         -         -         0      -                -                  -               284 of 459 windows checked in 11 draws
 R18    92c2906  release run       +20.2 (sign-off)  0         +9.8 FF   0 (full)  0      -                -                  43,811          1.1: SIGNOFF PASS under --release; tag v1.1
 R19    23ae99b  DRC seeds         -                 -         -         -         0      -                -                  -               429 of 459 windows checked; 241 draws screened
+R20    b551311  analysis          -                 -         -         -         -      -                -                  43,811          where 1.1's power goes: SRAM clocks, flop clocks
+R21    eaa8e68  GDS x 17          +17.7 / +90.4     0         +7.9 FF   0 (full)  0      -                -                  43,811          SRAM and group clock gates, delay cells, 1.1 pins
+R22    55aba67  DRC seeds         -                 -         -         -         0      -                -                  -               435 of 459 windows; wiring of the 24 unreached
+R23    55aba67  sign-off x 2      +26.9 (sign-off)  0         +5.5 FF   0 (full)  0      -                -                  43,811          1.2 and 1.1 runs killed for memory; 1.2 checks run pass
 =====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
@@ -38,4 +42,5 @@ Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
 ``r9_timing_audit.rst``, ``r10_crossings.rst``, ``r11_testbench.rst``,
 ``r12_signoff_pass.rst``, ``r13_bench_record.rst``, ``r14_release.rst``,
 ``r15_eco1.rst``, ``r16_signoff_eco1.rst``, ``r17_drc_windows.rst``,
-``r18_release_eco1.rst``, ``r19_drc_draws.rst``.
+``r18_release_eco1.rst``, ``r19_drc_draws.rst``, ``r20_power_analysis.rst``,
+``r21_lp_layouts.rst``, ``r22_drc_wiring.rst``, ``r23_signoff_lp.rst``.
