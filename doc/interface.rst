@@ -140,8 +140,9 @@ On every restore, from a bank or forwarded, the block adds one to the
 packet count and the descriptor's length to the byte count. If the
 descriptor has the first flag set, the whole context is taken as zero
 before that update, so the lane receives packet count 1, byte count equal
-to the length and a zero state. Lanes return the counters unchanged in
-their save. After a core reset every flow slot holds the zero context.
+to the length and a zero state. A packet with the first flag is restored
+in descriptor order behind the earlier packets of its flow slot. Lanes
+return the counters unchanged in their save. After a core reset every flow slot holds the zero context.
 
 A save carries the tag of the packet that the lane was scanning. The
 block finds the packet by lane and tag, stores the context as the flow's
@@ -217,14 +218,19 @@ carries the context saved by the flow's previous packet, with the counter
 update applied. Packets of different flows have no order between them, on
 the lane ports or on the completion stream.
 
-With the table, the parking queue and the forwarding buffer not full and a
-lane credit free, a restore from a bank is valid at the lane port at most 8
-clk_core cycles after the descriptor leaves the ingress FIFO, and at most
-14 clk_core cycles after it is accepted at ``noc_desc_ready``. A packet
-whose predecessor saves while it is parked, with a lane credit free, is
-restored by forwarding at most 6 cycles after that save is accepted at
-``lane_save_ready``. Both bounds hold when a bank or the crossbar region
-has been idle and its clock stopped.
+A restore from a bank is valid at the lane port at most 8 clk_core cycles
+after the descriptor leaves the ingress FIFO, and at most 14 clk_core
+cycles after it is accepted at ``noc_desc_ready``. A packet whose
+predecessor saves while it is parked is restored by forwarding at most 6
+cycles after that save is accepted at ``lane_save_ready``. These bounds
+hold without contention: the table, the parking queue and the forwarding
+buffer are not full, the packet's lane has a credit free and no other
+packet waiting or starting, and no packet of any lane waits in the table to
+start. The bound from ``noc_desc_ready`` also needs the ingress FIFO empty
+when the descriptor is accepted. The bounds hold when a bank or the
+crossbar region has been idle and its clock stopped. A packet that has to
+wait starts later, oldest first on its lane, and a woken packet whose
+predecessor's context is written back meanwhile is restored from its bank.
 
 ``lane_save_ready`` answers a save that is already offered. It comes from
 a flop, rises at the earliest one cycle after ``lane_save_valid`` and is
@@ -254,8 +260,8 @@ Save with an unknown lane and tag             Dropped, counted in UNKNOWN_SAVES,
 Forwarding buffer full                        The buffer's head is written back ahead of any bank read
                                               on its macro, which frees an entry in the same cycle, so
                                               a save never waits for the buffer and SAVE_STALLS stays
-                                              zero. A bank read that meets that write-back starts one
-                                              cycle later
+                                              zero. A bank read that meets that write-back waits and
+                                              starts two or more cycles later
 Table full, or parking queue full             The next descriptor waits at the ingress FIFO output,
                                               whether or not it needs the full resource;
                                               noc_desc_ready falls once the FIFO is full
@@ -271,8 +277,9 @@ each passes a two-flop synchronizer before it reaches any logic, so an
 assertion close to a clock edge acts on a whole cycle. Edges are counted in
 the domain's own clock, edge 1 being the first edge that samples the pin's
 new level. The synchronized reset changes after edge 2, and the registers
-act on it at edge 3. No port accepts a transfer while the logic behind it
-is in reset.
+act on it at edge 3. A pulse on ``rst_core_n`` or ``rst_noc_n`` that no
+rising edge of its clock samples may be ignored. No port accepts a transfer
+while the logic behind it is in reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -315,7 +315,7 @@ its save in cycle 8, which is accepted at edge 10 and looked up in cycle
 4. **Save and head refill.** D2 and D3 (flow A, lane 1) are in the output
    register at edges 9 and 10 and park, D3 in the parking memory. In cycle
    11 the save wakes D2 (forwarded, valid at edge 15) and reads D3 from the
-   memory. D4 (flow A, lane 1, on the tag freed by D1) is in the output
+   memory. D4 (flow A, lane 1, with a new tag of lane 1) is in the output
    register at edge 13 and parks while D3's refill is still pending. Lane 1
    must receive D2, D3 and D4 in that order with packet counts 2, 3 and 4.
 5. **Waiting successor whose buffered context is written back.** D2

@@ -306,7 +306,7 @@ Top level
 ---------
 
 ``laxfield_ctx`` has the ports of the interface specification and the
-parameter ``FWD_DEPTH`` (default 8), which it passes to ``ctx_core``.
+parameter ``FWD_DEPTH`` (default 4), which it passes to ``ctx_core``.
 
 =====================  ======================  ================================
 Instance               Module                  Clock
