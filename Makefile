@@ -107,10 +107,13 @@ eco-early: eco-syn
 # in a flow variant of its own with the same outline, pins and grid. A
 # second patch, applied after the 1.1 patch, gates each SRAM clock by the
 # macro's enable. Synthesis puts a clock gate in place of the hold
-# multiplexers of each register group with a common enable.
+# multiplexers of each register group with a common enable. A third patch
+# clears ECC_INJECT at the edge that registers the bank read that takes it,
+# with its bench run.
 LP_DIR = build/lp
 LP_SRC = $(LP_DIR)/src
 LP_PATCH = eco/macro_clock_gates.patch
+LP_MEND_PATCH = eco/inject_clear.patch
 LP_DESIGN = $(LP_DIR)/design.json
 LP_RTL = $(LP_SRC)/rtl/ctx_pkg.sv $(filter-out $(LP_SRC)/rtl/ctx_pkg.sv,$(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*.sv))))
 LP_SYN_DIR = $(LP_DIR)/syn
@@ -129,10 +132,10 @@ LP_MAKE = $(MAKE) --no-print-directory SYN_DIR=$(LP_SYN_DIR) RTL_FILES="$(LP_RTL
 .PHONY: lp-source lp-syn lp-layout lp-bench lp-function lp-equiv lp-checks lp-checks-cases
 
 $(LP_DIR)/stamps/SOURCE.inputs: FORCE
-	@$(CONTENT_STAMP) $@ $(ECO_PATCH) $(LP_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/* models/*.v tests/cases/* tests/*/*.sv))
+	@$(CONTENT_STAMP) $@ $(ECO_PATCH) $(LP_PATCH) $(LP_MEND_PATCH) design.json $(sort $(wildcard rtl/*.sv tb/* models/*.v tests/cases/* tests/*/*.sv))
 
 $(LP_DESIGN): $(LP_DIR)/stamps/SOURCE.inputs
-	$(call patched_copy,$(LP_SRC),$(ECO_PATCH) $(LP_PATCH),$@)
+	$(call patched_copy,$(LP_SRC),$(ECO_PATCH) $(LP_PATCH) $(LP_MEND_PATCH),$@)
 
 lp-source: $(LP_DESIGN)
 

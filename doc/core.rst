@@ -67,7 +67,7 @@ Port                         Dir   Width          Meaning
 ``cpl_valid``, ``cpl_data``  out   1, 64          packet and unknown save completions
 ``cpl_ready``                in    1              the completion merge takes the word
 ``inject_mode``              in    2              ECC_INJECT bits 1:0
-``inject_used``              out   1              one-cycle pulse, see Check bits
+``inject_taken``             out   1              a read starts with mode 1 or 2, see Check bits
 ``ev_corrected``             out   1              one-cycle pulse per corrected bank restore
 ``ev_uncorrectable``         out   1              one-cycle pulse per uncorrectable bank restore
 ``ev_unknown_save``          out   1              one-cycle pulse per unknown save
@@ -352,12 +352,13 @@ cycle always find an empty queue and no arrival is ever refused.
 Check bits
 ----------
 
-A bank read carries ``rd_inject`` equal to ``inject_mode`` when the mode is 1
-or 2 and ``inject_used`` is low, and 0 otherwise. ``inject_used`` is
-registered together with the read request, so it is high for one cycle
-while the request registers hold that read. The register decoder clears
-ECC_INJECT at the end of that cycle, and the mask keeps a read started in
-the same cycle from using the mode a second time.
+A bank read carries ``rd_inject`` equal to ``inject_mode``. In the cycle in
+which a read starts with mode 1 or 2, ``inject_taken`` is high (it is not
+registered), and the register decoder clears ECC_INJECT at the edge that
+registers the read, so a read that starts in the next cycle sees 0. A
+write to ECC_INJECT decoded in that same cycle wins over the clear: the
+read that starts uses the old mode, and the written value acts on a later
+read.
 
 The bank's ``rs_corrected`` and ``rs_uncorrectable`` are written into the
 status of entry ``rs_entry`` at the edge after ``rs_valid``. The status is

@@ -238,9 +238,10 @@ decoder's own:
   clears it, and an event in the same cycle counts, so the counter reads 1
   afterwards. No event is lost.
 * ECC_INJECT stores bits 1:0 as written and reads them back. The value 3 is
-  passed to ``ctx_core`` as 0, since it does nothing. The field clears when
-  ``inject_used`` pulses, unless a write to ECC_INJECT comes in the same
-  cycle, in which case the write wins.
+  passed to ``ctx_core`` as 0, since it does nothing. The field clears at
+  the edge that registers a bank read that starts with mode 1 or 2
+  (``inject_taken``), unless a write to ECC_INJECT is decoded in that
+  cycle. The write then wins, and its value acts on a later read.
 * OCCUPANCY is ``ctx_core``'s ``occupancy`` as it stands.
 * The event pulses are sampled on ``clk_xbar``, so ``ctx_core`` keeps the
   crossbar clock running in any cycle in which it raises one.

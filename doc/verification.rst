@@ -822,6 +822,48 @@ probes, passed all twelve runs, with coverage of 100% of lines and 99.6% of
 branches and 28 of 30 and 20 of 20 mutants caught, the same two survivors
 as release 1.0.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2 adds a third patch after the two RTL patches of the release
+(``eco/inject_clear.patch``), which clears ECC_INJECT at the edge that
+registers the bank read that takes it. ``make lp-bench`` applies all three
+to a copy in ``build/lp/src``. With it, the ``ecc`` run ends with a sweep of
+ECC_INJECT writes around a bank read start:
+
+* Lane 5 holds ``lane_restore_ready`` low with two restores at its port.
+  ECC_INJECT is written to 1, and D1, a packet of an idle flow on lane 5,
+  waits in the table for a credit.
+* The lane takes a restore at a clk_core edge R, which starts D1's bank
+  read. A write of ECC_INJECT is accepted at ``noc_desc_ready`` at an
+  offset from R, from -6 to +6 ns in steps of 0.25 ns, followed by a read
+  of ECC_INJECT and D2, a packet of an idle flow on lane 6. Since five
+  clk_core cycles span four clk_noc cycles, the 48 offsets meet each of the
+  four clock phases at twelve offsets one cycle apart.
+* Three variants run over the 48 offsets: a write of 2 with the read
+  ahead of D2, a write of 2 with D2 ahead of the read, and a write of 3.
+
+The reference model keeps the outcomes that the ports allow: the written
+value goes to the first bank read that starts after the write, and a
+value of 1 or 2 reads back until then and 0 afterwards, while 3 stays.
+With the probes, the bench also knows the cycle in which the decoder took
+the write and requires the one outcome that it gives. A write taken in
+D1's read start cycle or later leaves D1 with mode 1 and the new value
+for D2. The run fails if any write cycle from 2 before to 3 after D1's
+read start is missed at any clock phase.
+
+``bench_lp_inject_registered_clear.patch`` puts back the release 1.1
+decoder and table, which clear the mode one edge after the read. The
+sweep fails there at 12 of the 144 steps, four in each variant, each a
+write taken in D1's read start cycle: D1 is corrected, D2 is restored
+unchanged with neither status bit, and ECC_INJECT reads 2 (or 3) and then
+0.
+
+In ``make lp-bench`` all twelve runs pass in both simulators, in 15.9 s in
+the simulator and 4.7 s in Verilator, and the thirteen bad inputs fail
+with their messages. The writes met cycles -4 to 8 from D1's read start,
+and ``ecc`` took 20,725 cycles (9,221 before the sweep).
+
 Not covered
 -----------
 
@@ -836,9 +878,10 @@ Not covered
   specified. The write-back cover of the probes sees it in ``collisions``
   and ``burst``.
 * Counter saturation at 65,535 is not reached.
-* ``ECC_INJECT`` values 3 and bits 31:2 are not written, and no injection
-  meets a first flag. The specification does not say whether value 3 is
-  cleared by use, or whether a first packet reads its bank.
+* ``ECC_INJECT`` bits 31:2 are not written, value 3 is written only in the
+  release 1.2 sweep, and no injection meets a first flag, so the status
+  that a first packet's completion reports after an injected read is not
+  checked.
 * ``scan_out`` is checked for unknown values only. Scan shift has its own
   simulation.
 * Only the default ``FWD_DEPTH`` is run, because the bench overrides no
