@@ -6,8 +6,9 @@ design = "build/lp/design.json"
 # releases 1.0 and 1.1 (run R9).
 patience = 4
 
-# Release 1.2 is the release 1.1 sources synthesized with register group
-# clock gates and laid out anew in the lp flow variant.
+# Release 1.2 is the release 1.1 sources with the SRAM clock gate and
+# ECC_INJECT patches, synthesized with register group clock gates and laid
+# out anew in the lp flow variant.
 [files]
 synth = "build/lp/syn/laxfield_ctx.v"
 def = "build/lp/layout/results/asap7/laxfield_ctx/lp/6_final.def"
