@@ -180,24 +180,23 @@ that the crossbar region sets, since most group gates sit there. Every
 gate's test enable is joined to ``scan_en``.
 
 The figures below are the project's clock check on the release 1.2
-database (layout lp10 of run R21), each corner in a session of its own:
+database (layout lp11 of run R24), each corner in a session of its own:
 
 ==============================================  ==========  ===========  ===========
 Figure                                          Target      SS           FF
 ==============================================  ==========  ===========  ===========
-clk_core insertion delay (latest pin)           350 ps      332.8 ps     167.2 ps
-clk_core skew                                   80 ps       61.8 ps      33.1 ps
-Spread of the five gate output arrivals         30 ps       25.9 ps      9.3 ps
-Worst gate enable setup slack, 1,034 gates      met         73.0 ps
-Worst gate enable hold slack, 1,034 gates       met                      72.1 ps
+clk_core insertion delay (latest pin)           350 ps      333.7 ps     171.2 ps
+clk_core skew                                   80 ps       57.7 ps      35.2 ps
+Spread of the five gate output arrivals         30 ps       22.3 ps      7.4 ps
+Worst gate enable setup slack, 1,034 gates      met         51.9 ps
+Worst gate enable hold slack, 1,034 gates       met                      81.4 ps
 ==============================================  ==========  ===========  ===========
 
-The group gates add 32 to 47 ps to the crossbar region and the SRAM gates
-53 to 55 ps to the macro clocks, so insertion rises by 6.7 ps over release
-1.1 and skew by 24 ps, with the bank regions 28 to 40 ps under the
-crossbar region. The regional gate spread grows from 2.9 to 25.9 ps at SS
-because bank gates 0 and 3 drive their regions without a delay buffer
-after them. The gated share stays at 99.0%. Shift-mode timing of release
+In layout lp10 of run R21 the group gates added 32 to 47 ps to the
+crossbar region and the SRAM gates 53 to 55 ps to the macro clocks. In
+lp11 insertion is 7.6 ps over release 1.1 and skew 20.2 ps over it. The
+regional gate spread grows from 2.9 to 22.3 ps at SS, with bank gate 3
+arriving 19 ps after the other four. The gated share stays at 99.0%. Shift-mode timing of release
 1.2 is the sign-off's, because a session with ``scan_en`` held at 1 by
 case stops clk_scan at every gate (design review P6-13).
 

@@ -10,38 +10,42 @@ Changes in release 1.2
 ----------------------
 
 Release 1.2 is the function of release 1.1 laid out anew for less power
-and area. It is not yet released, and these notes describe release 1.1
-until it is. For the top:
+and area, with one correction of ECC_INJECT. It is not yet released, and
+these notes describe release 1.1 until it is. For the top:
 
 * Pins, pin order, layers, outline, supply pins and the reserved M7 tracks
   are those of release 1.1. The layout takes every signal pin from the
   release 1.1 database, and the view check compares the LEF abstract with
   release 1.1's, so the LEF does not change.
 * The GDS, netlist, SPEF, SDC and Liberty views are all new and must
-  replace those of release 1.1, and so must the power figure: about 71 mW
+  replace those of release 1.1, and so must the power figure: about 72 mW
   on the workload at 1.0 GHz (typical corner, the macros' stated 35 mW
   included) against 105.8 mW.
+* A write of ECC_INJECT that the block decodes in the cycle in which a bank
+  read starts now acts on the next read, as the interface specification
+  says. Releases 1.0 and 1.1 lose such a write: a written 1 or 2 is not
+  used, and a written 3 reads back 0. The loss needs the bank read of a
+  packet that waits in the table to start in the cycle in which the write
+  is decoded.
 * Each SRAM and register file clock is gated by its enable, and register
   groups with a common enable have clock gates of their own below the
   regional gates. Every gate is open in shift mode, as before.
 * The clock latencies change, and the port budgets still count from the
-  mean clock arrival. The flow's figures for release 1.2 (run R21, layout
-  lp10 at commit eaa8e68), taken as in the clock latency table below:
+  mean clock arrival. The flow's figures for release 1.2 (run R24, layout
+  lp11 at commit cec3a11), taken as in the clock latency table below:
 
   ==========  ======  =======  ========  ========  ========  ========
   Clock       Corner  Pins     Earliest  Mean      Latest    Skew
   ==========  ======  =======  ========  ========  ========  ========
-  clk_core    SS      13,685   271.1 ps  309.7 ps  332.8 ps  61.8 ps
-  clk_core    FF      13,685   134.1 ps  152.8 ps  167.2 ps  33.1 ps
-  clk_noc     SS      1,278    284.7 ps  292.9 ps  299.4 ps  14.7 ps
-  clk_noc     FF      1,278    147.8 ps  151.1 ps  155.3 ps  7.5 ps
+  clk_core    SS      13,684   275.9 ps  306.5 ps  333.9 ps  57.9 ps
+  clk_core    FF      13,684   136.0 ps  152.6 ps  171.3 ps  35.3 ps
+  clk_noc     SS      1,278    270.4 ps  278.9 ps  283.1 ps  12.7 ps
+  clk_noc     FF      1,278    140.7 ps  143.2 ps  147.2 ps  6.4 ps
   ==========  ======  =======  ========  ========  ========  ========
 
-  Against release 1.1 the clk_core mean is 3.1 ps later at SS and 1.0 ps
-  earlier at FF, and the clk_noc mean 16.7 ps and 7.6 ps earlier, which
-  the top takes into its tree plan. The earlier FF difference between the flow and
-  the project's clock check came from timing both corners in one session,
-  and the check now times each corner in a session of its own.
+  Against release 1.1 the clk_core mean is 0.1 ps earlier at SS and 1.2 ps
+  earlier at FF, and the clk_noc mean 30.7 ps and 15.5 ps earlier, which
+  the top takes into its tree plan.
 
 Changes in release 1.1
 ----------------------

@@ -34,6 +34,7 @@ R20    b551311  analysis          -                 -         -         -       
 R21    eaa8e68  GDS x 17          +17.7 / +90.4     0         +7.9 FF   0 (full)  0      -                -                  43,811          SRAM and group clock gates, delay cells, 1.1 pins
 R22    55aba67  DRC seeds         -                 -         -         -         0      -                -                  -               435 of 459 windows; wiring of the 24 unreached
 R23    55aba67  sign-off x 2      +26.9 (sign-off)  0         +5.5 FF   0 (full)  0      -                -                  43,811          1.2 and 1.1 runs killed for memory; 1.2 checks run pass
+R24    cec3a11  sign-off x 2      +36.3 (sign-off)  0         +1.3 FF   0 (full)  0      10,854           -                  43,811          ECC_INJECT patch laid out (lp11); both pass
 =====  =======  ================  ================  ========  ========  ========  =====  ===============  =================  ==============  =============================================
 
 Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
@@ -43,4 +44,5 @@ Records: ``r1_synthesis.rst``, ``r2_first_placement.rst``,
 ``r12_signoff_pass.rst``, ``r13_bench_record.rst``, ``r14_release.rst``,
 ``r15_eco1.rst``, ``r16_signoff_eco1.rst``, ``r17_drc_windows.rst``,
 ``r18_release_eco1.rst``, ``r19_drc_draws.rst``, ``r20_power_analysis.rst``,
-``r21_lp_layouts.rst``, ``r22_drc_wiring.rst``, ``r23_signoff_lp.rst``.
+``r21_lp_layouts.rst``, ``r22_drc_wiring.rst``, ``r23_signoff_lp.rst``,
+``r24_inject_clear.rst``.

@@ -47,3 +47,27 @@ laxfield_ctx-eco1,setup_slack_ns,0.020209
 laxfield_ctx-eco1,synth_cells,62327
 laxfield_ctx-eco1,timed_endpoints,64470
 laxfield_ctx-eco1,wire_length_um,768705
+laxfield_ctx-lp,bench_burst_save_stalls,0
+laxfield_ctx-lp,bench_core_cycles_per_restore,1.25
+laxfield_ctx-lp,bench_core_cycles_per_save,1.25
+laxfield_ctx-lp,bench_cycles,13688
+laxfield_ctx-lp,bench_forward_latency_max,5
+laxfield_ctx-lp,bench_lane_stall_core_cycles_per_restore,1.25
+laxfield_ctx-lp,bench_restore_accept_latency_max,11.11
+laxfield_ctx-lp,bench_save_accept_max,3
+laxfield_ctx-lp,bench_table_entries,36
+laxfield_ctx-lp,bench_window_end_ns,13424
+laxfield_ctx-lp,bench_window_start_ns,923
+laxfield_ctx-lp,cell_area_um2,10854
+laxfield_ctx-lp,core_area_um2,41972.9
+laxfield_ctx-lp,die_area_um2,43810.7
+laxfield_ctx-lp,excepted_endpoints,436
+laxfield_ctx-lp,exceptions,16
+laxfield_ctx-lp,hold_slack_ns,0.00129
+laxfield_ctx-lp,max_delays_ns,2.25
+laxfield_ctx-lp,period_ns,1
+laxfield_ctx-lp,power_mw,72.114
+laxfield_ctx-lp,setup_slack_ns,0.036295
+laxfield_ctx-lp,synth_cells,52293
+laxfield_ctx-lp,timed_endpoints,66504
+laxfield_ctx-lp,wire_length_um,706651
